@@ -19,8 +19,9 @@ Conventions
 * Bytes are little-endian within a beat: byte ``i`` of a beat lies in bits
   ``[8i+7:8i]``.
 * A field named *reserved* is driven 0 and ignored on input.
-* Every ready output is driven from a flop, and every input is captured
-  into a flop before any logic uses it.
+* Every output, ready included, is driven from a flop. An input ready
+  (``host_tready``, ``cmd_ready``) drives only the load enables of the
+  output registers behind it.
 
 Page and sector format
 ----------------------
@@ -200,8 +201,9 @@ The host port carries three kinds of burst, told apart by
   ``host_tdata[95:0]``.
 * A readback record is one beat with ``host_tlast`` = 1, ``host_tkeep`` all
   ones and ``host_tid`` the packet's tag.
-* Status bits are 0 for records. A bit is set only where the sector's
-  format asks for the check. Data is sent whatever the status.
+* Status bits are 0 for records. The seed and framing bits are reported
+  for every sector. The guard and reference bits are set only where the
+  sector's format asks for the check. Data is sent whatever the status.
 
 Order on the host port:
 
@@ -244,7 +246,8 @@ Decoder ports
 
 A codeword is exactly 144 beats with ``dec<k>_last`` on beat 143. Beat 0
 is the header, beats 1 to 129 the payload and beats 130 to 143 parity.
-Codewords on one port do not interleave. The header's bits ``[31:0]`` hold
+Codewords on one port do not interleave. The decoders return every
+commanded codeword exactly once, in any order. The header's bits ``[31:0]`` hold
 the seed, which must equal ``page ^ (32'h01010101 * codeword)`` for the
 page and codeword of the command. The other header bits are ignored.
 
@@ -254,19 +257,25 @@ other codeword is consumed at full rate and dropped, and counted:
 
 * slot field 7, or a slot that is not waiting,
 * a slot waiting for another tag or codeword (a stale or stray return),
-* a second copy of a codeword already accepted.
+* a second copy of a codeword whose slot is still filling or full.
 
 For an accepted codeword:
 
 * A seed mismatch sets the seed error of every sector that reads it.
 * ``dec<k>_last`` on a beat other than 143 is a framing error. An early
-  last ends the codeword there, and words not received read as stale
-  data. Beats after 143 up to ``dec<k>_last`` are dropped.
+  last ends the codeword there, even on its header beat, and words not
+  received read as stale data. Beats after 143 up to ``dec<k>_last`` are
+  dropped. A slot turns full only once its codeword has ended, so a
+  framing error found in the parity beats still reaches every sector that
+  reads it.
 * Header and parity beats are dropped, and payload beats are written into
   the slot.
 
 The slice field of the tag is not checked, since each decoder port is
-wired to its own slice.
+wired to its own slice. A copy of a codeword that arrives after its read
+has left, when a later read with the same tag has armed a slot for the same
+codeword, cannot be told apart by its tag. It is taken, and the seed check
+flags it when the two reads are for different pages.
 
 Requests that meet on one resource
 ----------------------------------
@@ -299,14 +308,20 @@ Reset
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, then through a pipelined reset tree to every unit. Every
-flop other than the synchronizer has a synchronous reset.
+control flop other than the synchronizer has a synchronous reset. Data
+registers that are always written before they are read have none.
 
 * ``rst_n`` must be held low for at least 16 cycles of ``clk``.
-* While ``rst_n`` is low, and until the block's own logic has left reset,
-  ``req_ready`` and every ``dec<k>_ready`` are low and ``host_tvalid`` and
-  ``cmd_valid`` are low. Each ready goes low no later than the first cycle
-  in which any logic behind it is in reset, and rises only after all of
-  that logic has left reset.
+* Each ready goes low no later than the first cycle in which any logic
+  behind it is in reset, and rises only after all of that logic has left
+  reset. ``req_ready`` is low from the first rising edge of ``clk`` after
+  ``rst_n`` falls, and every ``dec<k>_ready`` from the third. A beat taken
+  before that is lost.
+* ``host_tvalid`` and ``cmd_valid`` are low from the third rising edge
+  after ``rst_n`` falls.
+* After ``rst_n`` rises, every unit leaves reset in the same cycle, four
+  cycles after the synchronizer releases, and ``req_ready`` and every
+  ``dec<k>_ready`` rise one cycle later, if the port can take a beat.
 * Reset clears every request, slot, entry, merge slot, live tag and format,
   and the BIST status. Beats in flight on any port are lost.
 * The flash sequencer and the decoders must discard every outstanding
@@ -385,7 +400,9 @@ slot message bits    field
 ``[53]``             shared, so position 0 of the next entry reads it too
 ===================  =========================================================
 
-A slot message makes the slot wait for its tag and codeword. A slot is
+A slot message makes the slot wait for its tag and codeword. The
+codeword's command leaves no earlier than its slot message, because the
+slice drops a codeword whose slot is not yet waiting. A slot is
 released once every sector that reads it has passed its last read of the
 slot through the macro, and it is cleared before ``rel_slot_valid``
 reports it. ``rel_entry`` pulses once the last beat of the oldest entry's
@@ -413,4 +430,6 @@ a latency of two cycles: the slice sends a beat in cycle ``t`` only if
 ================  ===========================================================
 
 From read grant to the beat at ``sec_*`` takes at most seven cycles, BIST
-muxes included.
+muxes included, while ``sec_ready`` stays high. A sector may start once the
+slots of its first two codewords are full, so ``sec_valid`` can pause in
+mid-sector while its last codeword arrives.

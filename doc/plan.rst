@@ -89,7 +89,18 @@ commands. If the sector is read only once it is assembled, its slots are
 held for about 1,035, 1,160 and 1,290 cycles as the read passes them, which
 is 3,485 slot-cycles, 96% of what seven slots give. So slots are released
 as each read passes them, and the next read's first codeword is commanded
-as soon as a slot is free. The workload run measures the margin.
+as soon as a slot is free.
+
+The merge also holds ``sec_ready`` low part of the time, which stretches the
+read of each sector, and the ``single600`` run measured 129.71 cycles a
+sector with the read waiting for assembly. So a sector starts once the
+slots of its first two codewords are full, and each beat is requested once
+both of its words are in full slots. Reads follow the decoder, and the third
+slot is held only for the part of the sector that it carries. This cannot
+deadlock, because codewords are commanded in sector order: while the head
+sector waits for its last codeword, the only slots it holds are its first
+two, and no later sector holds any, so the last codeword always finds a free
+slot. ``single600`` then measured 129.00.
 
 Realigner pipeline
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,54 @@
+include = "signoff/prx_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/prx_top/1_synth.v"
+odb = "build/prx_top/6_final.odb"
+gds = "build/prx_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "prx_slice"
+lef = "build/prx_slice/prx_slice.lef"
+gds = "build/prx_slice/6_final.gds"
+lib = { slow = "build/prx_slice/prx_slice_SS.lib", typical = "build/prx_slice/prx_slice_TT.lib", fast = "build/prx_slice/prx_slice_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prx_top.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/prx_top.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prx_top.shift.sdc"]
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer runs on test_clk and still releases rst_n through its two flops"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
