@@ -219,3 +219,90 @@ of the plan added rows S1 to S4.
      - Each ready flop is cleared by the synchronizer's output directly and
        by the deepest stage behind it, so it falls first and rises last.
      - ``reset``: transfers offered in every cycle around assertion
+
+Review of the early start
+-------------------------
+
+The slice was changed to start reading a sector once its first two
+codewords are in, and the change got the same review. Rows C1 to C11 are
+its findings, on the change and on the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The middle codeword of three misses its last beat and swallows the
+       third, which is then lost. The sector starts on its first two
+       codewords and waits forever at the seam, holding a merge slot. Three
+       such slices hold all three merge slots and the fourth slice stops.
+     - serious
+     - A sector also waits for the header of its third codeword, so a
+       codeword that never comes holds no merge slot.
+     - Tracker start rule. Not yet simulated as a case.
+   * - C2
+     - An entry reused from the ring could read a position through a slot
+       binding left from its previous sector.
+     - minor
+     - Holds: a descriptor clears the entry's bindings, and an unbound
+       position counts as empty.
+     - ``stalls``, ``workload``
+   * - C3
+     - If a slot turned full when its last beat was accepted, a read could
+       overtake the last writes still in the ingress FIFO.
+     - minor
+     - Holds: a slot turns full when the marker behind its last payload
+       beat leaves the FIFO, after the last write.
+     - ``errors`` (short codewords)
+   * - C4
+     - The decoder latency for which the rate holds was not stated.
+     - minor
+     - The plan derives a bound of 776 cycles for a fixed latency.
+     - ``single600``, and a copy at 760 cycles
+   * - C5
+     - A reused merge slot's tag and status, written with the new sector's
+       first beat, would change ``host_tid`` of the old burst mid-way.
+     - minor
+     - They count as row 128, written only after the old PI beat has left.
+     - ``stalls``: ``host_tid`` and ``host_tuser`` checked on every beat
+   * - C6
+     - The merge sees four cycles from ``sec_ready`` to a beat, not two.
+     - minor
+     - Stated in the plan, and each merge input is sized for four.
+     - ``mergetoggle``, ``stalls``
+   * - C7
+     - The minimum reset length's derivation subtracted the release time
+       and ignored test mode.
+     - minor
+     - The plan bases 16 cycles on the neighbours' discard time and gives
+       the release in edges. The length counts cycles of the clock that
+       runs.
+     - ``reset``
+   * - C8
+     - Reset cuts a host burst or a command with no rule for the
+       neighbours.
+     - minor
+     - The interface note states that a burst or command may be cut and
+       that the neighbours are reset with the block.
+     - ``reset``
+   * - C9
+     - The meaning of the seed bit for a stale copy was not stated.
+     - minor
+     - The seed bit means a codeword not from this page and index. A stale
+       copy of the same page is reported by nothing.
+     - ``errors``
+   * - C10
+     - The output delay of ``dec<k>_ready`` was not stated.
+     - minor
+     - 330 ps, as the locked limits give for ``dec*``. Stated in the plan.
+     - Top SDC
+   * - C11
+     - An illegal read with a live tag had no stated outcome.
+     - minor
+     - It is answered at once by an error record.
+     - ``shapes``

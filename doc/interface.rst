@@ -94,8 +94,10 @@ port                   dir   bits   function
 Request stream
 --------------
 
-``req_data[95:94]`` gives the packet kind. Packets take effect in the
-order in which they are accepted.
+``req_data[95:94]`` gives the packet kind. Packets take effect one at a
+time in the order in which they are taken from the port. The port buffers
+two packets, so it takes up to two packets behind one that waits before
+``req_ready`` falls, and those take effect only after it.
 
 ====  ==============  =========================================================
 kind  packet          fields
@@ -119,15 +121,15 @@ Read request
   legal read returns sectors ``first`` to ``first + count - 1`` in that
   order. Sector ``first + i`` is checked against reference tag
   ``ref_tag + i`` (modulo 2^32).
-* An illegal read issues no command and is answered by one error record.
-  Its tag is not marked live.
-* The tag names the request on the host port. While a tag is live (from
-  acceptance of the read until the last beat of its last sector has left
-  the host port), a new read with the same tag is not accepted:
-  ``req_ready`` stays low until the tag is free, and the stream waits
-  behind it.
-* A read copies its namespace's format when it is accepted, so a later
-  set-format packet never changes a read already accepted.
+* An illegal read issues no command and is answered by one error record
+  at once, whether or not its tag is live. Its tag is not marked live.
+* The tag names the request on the host port. A tag is live from the
+  moment its read takes effect until the last beat of its last sector has
+  left the host port. A read whose tag is live waits until the tag is
+  free, and the stream waits behind it. It then takes effect as a new
+  read, so the host can reuse a tag as soon as its last sector has left.
+* A read copies its namespace's format when it takes effect, so a later
+  set-format packet never changes it, and an earlier one always does.
 
 Format
 ~~~~~~
@@ -151,9 +153,9 @@ BIST start and readback
 
 * A BIST start is held until every earlier read has left the host port and
   every earlier record has been sent. All five controllers then run March
-  C- on all 36 macros at once, and packets behind the start wait
-  (``req_ready`` low) until every controller is done. BIST overwrites
-  every macro, and leaves no request state behind.
+  C- on all 36 macros at once, and packets behind the start take effect
+  only after every controller is done. BIST overwrites every macro, and
+  leaves no request state behind.
 * A readback is answered by one readback record with the register's value.
 
 =========  ==================  ===============================================
@@ -186,7 +188,8 @@ The host port carries three kinds of burst, told apart by
 ==============  ===================================================
 ``[1:0]``       0 sector, 1 error record, 2 readback record
 ``[3:2]``       sector index in its page (sector bursts)
-``[4]``         header seed error in one of the sector's codewords
+``[4]``         header seed error: a codeword of the sector is not from
+                this page and codeword index
 ``[5]``         framing error in one of the sector's codewords
 ``[6]``         guard tag mismatch
 ``[7]``         reference tag mismatch
@@ -275,7 +278,8 @@ The slice field of the tag is not checked, since each decoder port is
 wired to its own slice. A copy of a codeword that arrives after its read
 has left, when a later read with the same tag has armed a slot for the same
 codeword, cannot be told apart by its tag. It is taken, and the seed check
-flags it when the two reads are for different pages.
+flags it when the two reads are for different pages. A stale copy of the
+same page and codeword is reported by nothing.
 
 Requests that meet on one resource
 ----------------------------------
@@ -291,16 +295,16 @@ a slice slot is reused             a slot is commanded again only after its
 a merge slot is reused             the new sector's row ``r`` is written only
                                    after the host read has passed row ``r``,
                                    so a stalled host still gets the old data
-read with a live tag               waits, with the stream behind it
+read with a live tag               waits until the tag is free, with the
+                                   stream behind it
 set format behind a queued read    the read keeps the format it was accepted
                                    with, later reads get the new one
 readback between reads             answered in order with other records, at
                                    a burst boundary
 BIST start between reads           starts after every earlier read has left,
                                    later packets wait for done
-traffic during BIST                none can be accepted (``req_ready`` low);
-                                   a codeword that arrives is dropped and
-                                   counted
+traffic during BIST                packets wait behind the start; a codeword
+                                   that arrives is dropped and counted
 =================================  ===========================================
 
 Reset
@@ -311,7 +315,8 @@ synchronizer, then through a pipelined reset tree to every unit. Every
 control flop other than the synchronizer has a synchronous reset. Data
 registers that are always written before they are read have none.
 
-* ``rst_n`` must be held low for at least 16 cycles of ``clk``.
+* ``rst_n`` must be held low for at least 16 cycles of the clock that runs
+  (``clk``, or ``test_clk`` when ``test_mode`` is 1).
 * Each ready goes low no later than the first cycle in which any logic
   behind it is in reset, and rises only after all of that logic has left
   reset. ``req_ready`` is low from the first rising edge of ``clk`` after
@@ -329,6 +334,9 @@ registers that are always written before they are read have none.
   command issued before reset is dropped when it matches no waiting slot,
   but one that matches a slot of a new request with the same tag is taken
   as that request's data and reported by its seed check.
+* Reset cuts any burst or command in flight. A host burst may end without
+  ``host_tlast`` and a command may be withdrawn, so the host and the flash
+  sequencer must be reset with the block or discard what was cut.
 * ``rst_n`` must be asserted across any change of ``test_mode``.
 
 Slice ports

@@ -74,7 +74,10 @@ slot is released as soon as the last read of it by its last reader has been
 sampled by the macro.
 
 The sector tracker has ``TRACKER_ENTRIES`` entries, a package parameter
-that is never overridden at instantiation. An entry holds one sector from
+that is never overridden at instantiation. It is 32. The first synthesis
+(project script, SS) gave 14,983 slice cells at 16 entries and 17,721 at
+32, so 32 brings the slice nearest the 24,000 cells of the estimate. The
+corrected estimate for the slice is 18,000 cells. An entry holds one sector from
 its descriptor until its last beat has left the slice, and binds each of its
 two or three codeword positions to a slot. We planned 16 entries, and 8 to
 32 meet the rate, because a slice needs at most three sectors in assembly
@@ -94,13 +97,26 @@ as soon as a slot is free.
 The merge also holds ``sec_ready`` low part of the time, which stretches the
 read of each sector, and the ``single600`` run measured 129.71 cycles a
 sector with the read waiting for assembly. So a sector starts once the
-slots of its first two codewords are full, and each beat is requested once
-both of its words are in full slots. Reads follow the decoder, and the third
+slots of its first two codewords are full and the header of its third has
+been accepted, and each beat is requested once both of its words are in
+full slots. A position that no slot message has bound counts as empty. A
+slot turns full only after the marker behind its last payload beat has left
+the ingress FIFO, which is after the last write has been sampled by the
+macro, so a read never overtakes a write of the same slot. Reads follow the decoder, and the third
 slot is held only for the part of the sector that it carries. This cannot
 deadlock, because codewords are commanded in sector order: while the head
 sector waits for its last codeword, the only slots it holds are its first
 two, and no later sector holds any, so the last codeword always finds a free
-slot. ``single600`` then measured 129.00.
+slot. Waiting for the third header keeps a codeword that never comes (lost
+inside an overlong one, say) from holding a merge slot, which would stop the
+other slices too. ``single600`` then measured 129.00.
+
+The rate depends on the decoder latency. With the early start, a fixed
+latency ``L`` holds the three slots for about 3,083 + 3 (L - 600)
+slot-cycles, which stays within 3,612 up to L = 776. A copy of the
+``single600`` run with the latency raised to 760 cycles also measured
+129.00. A spread in latency costs slot-cycles as well, and the workload run
+uses a latency drawn from 200 to 600 cycles.
 
 Realigner pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -155,7 +171,14 @@ Per sector the merge makes 128 writes and 128 reads, 256 accesses, and at
 one sector every 129 cycles the two macros offer 258 access cycles. Reads
 win the macro, and the writes take the other one. A slot is given to a new
 sector as soon as the read of its old one has started, and row ``r`` of the
-new sector is written only after the read has passed row ``r``.
+new sector is written only after the read has passed row ``r``. The slot's
+tag, sector index, status and PI count as row 128, so the old burst keeps
+its ``host_tid`` and ``host_tuser`` to its last beat.
+
+The merge's ``sec_ready`` reaches a slice through one top flop stage and
+the slice's input flop, and its beats come back through the slice's output
+flop and another top stage. Seen from the merge, a beat arrives four cycles
+after the ready that allowed it, and each input's skid is sized for that.
 
 Clock, reset and test
 ---------------------
@@ -170,11 +193,16 @@ the units that it sends to. ``req_ready`` and each ``dec_ready`` fall in
 the first cycle in which any logic behind them is in reset and rise one
 cycle after all of it has left.
 
-The minimum reset length is 16 cycles of ``clk``. The release through the
-synchronizer and the reset tree to the slices' units takes 8 cycles, and
-16 cycles leave every flop at least 8 clock edges in reset and give the
-flash sequencer and decoders time to discard their outstanding commands
-before the block accepts traffic again.
+The minimum reset length is 16 cycles of the clock that runs (``clk``, or
+``test_clk`` in test mode). The synchronizer asserts with ``rst_n``, and
+every tree stage follows it, so any ``rst_n`` pulse that covers one rising
+edge already holds every flop in reset for at least three edges. Reset length
+is therefore set by the neighbours: the flash sequencer and the decoders
+must discard their outstanding commands and partial codewords while
+``rst_n`` is low, and 16 cycles is the time that we give them. After
+``rst_n`` rises the synchronizer releases on the second rising edge, every
+unit leaves reset four edges later, and the readies rise on the edge after
+that, seven edges after ``rst_n`` rises.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, with SE on ``scan_en``.
 Full scan replaces every flop but the reset synchronizer's with its
@@ -211,9 +239,10 @@ Every slice port is registered inside the slice, so each boundary path has
 a flop at both ends, and we split the cycle between the levels.
 
 * Decoder ports run from the top's pin through its port buffer and about
-  20 um of wire to the slice. We give that part 60 ps on top of the top's
-  330 ps, so the slice sees ``dec_*`` with 390 ps of input delay and must
-  launch ``dec_ready`` with 390 ps of output delay. That leaves the slice
+  20 um of wire to the slice. The top's budget is 330 ps in both
+  directions (``dec<k>_ready`` included). We give the top's own part 60 ps
+  on top of it, so the slice sees ``dec_*`` with 390 ps of input delay and
+  must launch ``dec_ready`` with 390 ps of output delay. That leaves the slice
   833 - 25 - 390 = 418 ps, enough for a flop and its input wire.
 * Ports between the slice and top flops (``iss_*``, ``rel_*``, ``sec_*``,
   ``bist_*`` and ``rst_n``) get 400 ps on the top's side and 408 ps on the

@@ -2,7 +2,7 @@
 package prx_pkg;
 
   // SIZES
-  localparam int TRACKER_ENTRIES = 16;
+  localparam int TRACKER_ENTRIES = 32;
   localparam int ENTRY_BITS = $clog2(TRACKER_ENTRIES);
   localparam int SLOTS = 7;
   localparam int SLOT_BITS = 3;

@@ -50,7 +50,8 @@ module prx_tracker
   localparam int DESCRIPTOR_BITS = 47;
 
   // Positions that must be full before the realigner starts a sector. Later
-  // positions are read as their slots fill.
+  // positions are read as their slots fill, but their codeword must have
+  // started, so a codeword that never comes cannot hold a merge slot.
   localparam int START_POSITIONS = 2;
 
   function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] entry);
@@ -173,6 +174,7 @@ module prx_tracker
   logic       release_q;
   logic [2:0] release_slot_q;
   logic [7:0] slot_full;
+  logic [7:0] slot_started;
   logic [7:0] slot_seed_error;
   logic [7:0] slot_framing_error;
   logic [6:0] slot_free_now;
@@ -254,12 +256,14 @@ module prx_tracker
     assign slot_seed[32 * k +: 32] = seed_q;
 
     assign slot_full[k] = state_q == SLOT_FULL;
+    assign slot_started[k] = (state_q == SLOT_FILLING) | (state_q == SLOT_FULL);
     assign slot_seed_error[k] = seed_error_q;
     assign slot_framing_error[k] = framing_error_q;
     assign slot_free_now[k] = reader_done & (readers_q == 2'd1);
   end
 
   assign slot_full[7] = 1'b0;
+  assign slot_started[7] = 1'b0;
   assign slot_seed_error[7] = 1'b0;
   assign slot_framing_error[7] = 1'b0;
 
@@ -275,6 +279,7 @@ module prx_tracker
   logic [DESCRIPTOR_BITS-1:0] read_descriptor;
   logic [2:0]                 entry_needed;
   logic [2:0]                 position_ready;
+  logic [2:0]                 position_started;
   logic [5:0]                 position_errors;
   logic                       entry_current;
   logic                       head_ready_q;
@@ -307,6 +312,7 @@ module prx_tracker
 
     assign slot = entry_slots_q[3 * p +: 3];
     assign position_ready[p] = ~entry_needed[p] | (entry_bound_q[p] & slot_full[slot]);
+    assign position_started[p] = ~entry_needed[p] | (entry_bound_q[p] & slot_started[slot]);
     assign position_errors[2 * p] = entry_needed[p] & slot_seed_error[slot];
     assign position_errors[2 * p + 1] = entry_needed[p] & slot_framing_error[slot];
   end
@@ -321,7 +327,7 @@ module prx_tracker
       head_position_ready_q <= '0;
       head_position_errors_q <= '0;
     end else begin
-      head_ready_q <= entry_current & (&position_ready[START_POSITIONS-1:0]);
+      head_ready_q <= entry_current & (&position_ready[START_POSITIONS-1:0]) & (&position_started);
       head_position_ready_q <= {3{entry_current}} & position_ready;
       head_position_errors_q <= position_errors;
     end
