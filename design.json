@@ -34,7 +34,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -66,7 +66,8 @@
       "+test=config",
       "+test=bist",
       "+test=reset",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

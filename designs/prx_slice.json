@@ -61,7 +61,8 @@
       "+test=config",
       "+test=bist",
       "+test=reset",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -271,9 +271,10 @@ its findings, on the change and on the plan as it then stood.
      - They count as row 128, written only after the old PI beat has left.
      - ``stalls``: ``host_tid`` and ``host_tuser`` checked on every beat
    * - C6
-     - The merge sees four cycles from ``sec_ready`` to a beat, not two.
+     - The merge sees more than two cycles from ``sec_ready`` to a beat.
      - minor
-     - Stated in the plan, and each merge input is sized for four.
+     - Stated in the plan (three cycles, since the sector buses have no top
+       stage), and each merge input is sized for three.
      - ``mergetoggle``, ``stalls``
    * - C7
      - The minimum reset length's derivation subtracted the release time

@@ -319,11 +319,11 @@ registers that are always written before they are read have none.
   (``clk``, or ``test_clk`` when ``test_mode`` is 1).
 * Each ready goes low no later than the first cycle in which any logic
   behind it is in reset, and rises only after all of that logic has left
-  reset. ``req_ready`` is low from the first rising edge of ``clk`` after
-  ``rst_n`` falls, and every ``dec<k>_ready`` from the third. A beat taken
-  before that is lost.
-* ``host_tvalid`` and ``cmd_valid`` are low from the third rising edge
-  after ``rst_n`` falls.
+  reset. ``req_ready`` is cleared by the first rising edge of ``clk``
+  after ``rst_n`` falls, and every ``dec<k>_ready`` by the third. A beat
+  taken at an earlier edge is lost.
+* ``host_tvalid`` and ``cmd_valid`` are cleared by the third rising edge
+  after ``rst_n`` falls at the latest.
 * After ``rst_n`` rises, every unit leaves reset in the same cycle, four
   cycles after the synchronizer releases, and ``req_ready`` and every
   ``dec<k>_ready`` rise one cycle later, if the port can take a beat.

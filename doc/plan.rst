@@ -176,9 +176,11 @@ tag, sector index, status and PI count as row 128, so the old burst keeps
 its ``host_tid`` and ``host_tuser`` to its last beat.
 
 The merge's ``sec_ready`` reaches a slice through one top flop stage and
-the slice's input flop, and its beats come back through the slice's output
-flop and another top stage. Seen from the merge, a beat arrives four cycles
-after the ready that allowed it, and each input's skid is sized for that.
+the slice's input flop, and its beats come back from the slice's output
+flops straight into the merge's input skid. Seen from the merge, a beat
+arrives three cycles after the ready that allowed it, and each input's
+two-beat skid is sized for that. A one-beat skid measured 130.00 cycles a
+sector in the workload run, over the limit.
 
 Clock, reset and test
 ---------------------
@@ -246,9 +248,12 @@ a flop at both ends, and we split the cycle between the levels.
   833 - 25 - 390 = 418 ps, enough for a flop and its input wire.
 * Ports between the slice and top flops (``iss_*``, ``rel_*``, ``sec_*``,
   ``bist_*`` and ``rst_n``) get 400 ps on the top's side and 408 ps on the
-  slice's side of the 808 ps that the uncertainty leaves. The top puts one
-  flop stage on each of these buses, so no top-level wire is longer than
-  about 250 um without a flop.
+  slice's side of the 808 ps that the uncertainty leaves. The span and
+  release buses cross most of the die to the calculator in the north-east,
+  so the top puts one flop stage on each of them. The sector buses run
+  from the slices' north edges to the merge at the centre, under 250 um,
+  and have none. A stage there would cost 580 flops, and the top must stay
+  under the 8,000 flops that eight chains of at most 1,000 can hold.
 * Minimum delays are 0, and scan ports have 2 ns in shift at 10 ns.
 
 Floorplan

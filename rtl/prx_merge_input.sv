@@ -24,6 +24,7 @@ module prx_merge_input (
 );
 
   localparam int SKID_BEATS = 2;
+  localparam int READY_LATENCY = 3;     // sec_ready to beat, seen from the merge
   localparam int COUNT_BITS = $clog2(SKID_BEATS + 1);
   localparam int POINTER_BITS = (SKID_BEATS > 1) ? $clog2(SKID_BEATS) : 1;
 
@@ -146,10 +147,10 @@ module prx_merge_input (
   assign place = head_valid && (room != 3'd0);
 
   // READY
-  // A beat permitted now arrives four cycles later. Every beat in the skid
-  // buffer, arriving now or permitted in the last three cycles must find
-  // room even if no word is written meanwhile.
-  logic [2:0]  permit_q;            // sec_ready in the last three cycles
+  // A beat permitted now arrives READY_LATENCY cycles later. Every beat in
+  // the skid buffer, arriving now or permitted in the cycles in between must
+  // find room even if no word is written meanwhile.
+  logic [READY_LATENCY-2:0] permit_q;   // sec_ready in the cycles in between
   logic [1:0]  permit_count_q;
   logic [3:0]  claimed;
 
@@ -161,8 +162,8 @@ module prx_merge_input (
       permit_q <= '0;
       permit_count_q <= '0;
     end else begin
-      permit_q <= {permit_q[1:0], sec_ready};
-      permit_count_q <= permit_count_q + 2'(sec_ready) - 2'(permit_q[2]);
+      permit_q <= {permit_q[READY_LATENCY-3:0], sec_ready};
+      permit_count_q <= permit_count_q + 2'(sec_ready) - 2'(permit_q[READY_LATENCY-2]);
     end
   end
 

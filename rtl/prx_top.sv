@@ -129,8 +129,10 @@ module prx_top
   logic [31:0]  slice_bist_fail;
 
   // REPEATER STAGES
-  // Every slice bus has exactly one stage, so all slices see the same latency
-  // and the merge sees four cycles from sec_ready to a beat.
+  // The span buses cross most of the die and get one stage each way. The
+  // sector buses run only from the slices' north edges to the merge at the
+  // centre, under 250 um, and the slices register them, so they have no
+  // stage here and the merge sees three cycles from sec_ready to a beat.
   for (genvar k = 0; k < 4; k++) begin : g_repeat
     prx_pipe #(.WIDTH(66), .RESET_WIDTH(1)) u_iss_pipe (
       .clk (core_clk),
@@ -146,14 +148,12 @@ module prx_top
       .q   ({calc_rel_slot[3*k +: 3], ingress_drop[k], calc_rel_slot_valid[k], calc_rel_entry[k]})
     );
 
-    prx_pipe #(.WIDTH(145), .RESET_WIDTH(1)) u_sec_pipe (
-      .clk (core_clk),
-      .rst (pipe_rst[k]),
-      .d   ({slice_sec_status[5*k +: 5], slice_sec_sector[2*k +: 2], slice_sec_tag[8*k +: 8],
-             slice_sec_last[k], slice_sec_data[128*k +: 128], slice_sec_valid[k]}),
-      .q   ({merge_sec_status[5*k +: 5], merge_sec_sector[2*k +: 2], merge_sec_tag[8*k +: 8],
-             merge_sec_last[k], merge_sec_data[128*k +: 128], merge_sec_valid[k]})
-    );
+    assign merge_sec_status[5*k +: 5] = slice_sec_status[5*k +: 5];
+    assign merge_sec_sector[2*k +: 2] = slice_sec_sector[2*k +: 2];
+    assign merge_sec_tag[8*k +: 8] = slice_sec_tag[8*k +: 8];
+    assign merge_sec_last[k] = slice_sec_last[k];
+    assign merge_sec_data[128*k +: 128] = slice_sec_data[128*k +: 128];
+    assign merge_sec_valid[k] = slice_sec_valid[k];
 
     prx_pipe #(.WIDTH(1), .RESET_WIDTH(1)) u_sec_ready_pipe (
       .clk (core_clk),

@@ -1,0 +1,202 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+
+BUILD ?= build
+RTL_FILES ?= rtl/prx_pkg.sv $(filter-out rtl/prx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init
+export TMPDIR ?= /tmp
+
+SLICE := $(BUILD)/prx_slice
+TOP := $(BUILD)/prx_top
+SLICE_VIEWS := $(SLICE)/prx_slice.lef $(SLICE)/prx_slice_SS.lib $(SLICE)/prx_slice_TT.lib $(SLICE)/prx_slice_FF.lib
+COMMON := flow/kit.tcl flow/load.tcl
+
+# The top reads the slice by its views at every stage.
+.SECONDEXPANSION:
+views_prx_slice :=
+views_prx_top := $(SLICE_VIEWS)
+VIEWS = $$(views_$$*)
+
+.PHONY: all synth-slice floorplan-slice place-slice abstract-slice \
+  synth-top floorplan-top place-top ci-flow check-stage-slice check-stage-top \
+  check-floorplan-slice check-floorplan-top check-cases FORCE
+
+all: place-top
+
+-include model/model.mk
+
+# CONTENT STAMPS
+# A stage reruns when the content of one of its inputs changes, not its date.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,stage,command): log and run time under the level's logs/
+define run
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(notdir $(@D)) $(1)"
+	@start=$$(date +%s); \
+	  status=0; $(2) > $(@D)/logs/$(1).log 2>&1 || status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(@D)/logs/$(1).time; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(@D)/logs/$(1).log; exit $$status; fi
+endef
+
+OPENROAD_ENV = LEVEL=$* BUILD_DIR=$(@D) BLOCK_DIR=$(SLICE)
+
+# SYNTHESIS
+$(BUILD)/%/.stamp/synth: $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/%_settings.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/.stamp/synth
+	$(call run,1_synth,LEVEL=$* BUILD_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+
+# FLOORPLAN
+$(BUILD)/%/.stamp/floorplan: $(VIEWS) $(BUILD)/%/1_synth.v flow/floorplan_%.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/.stamp/floorplan
+	$(call run,2_1_floorplan,$(OPENROAD_ENV) $(OPENROAD) flow/floorplan_$*.tcl)
+
+$(BUILD)/%/.stamp/scan_swap: $(VIEWS) $(BUILD)/%/2_1_floorplan.odb flow/scan_swap.tcl flow/%_settings.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/2_2_scan_swap.odb: $(BUILD)/%/.stamp/scan_swap
+	$(call run,2_2_scan_swap,$(OPENROAD_ENV) $(OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD)/%/.stamp/tapcell: $(VIEWS) $(BUILD)/%/2_2_scan_swap.odb flow/tapcell.tcl flow/%_settings.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/2_3_tapcell.odb: $(BUILD)/%/.stamp/tapcell
+	$(call run,2_3_tapcell,$(OPENROAD_ENV) $(OPENROAD) flow/tapcell.tcl)
+
+$(BUILD)/%/.stamp/pdn: $(VIEWS) $(BUILD)/%/2_3_tapcell.odb flow/pdn_%.tcl flow/%_settings.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/.stamp/pdn
+	$(call run,2_4_pdn,$(OPENROAD_ENV) $(OPENROAD) flow/pdn_$*.tcl)
+
+# PLACEMENT
+$(BUILD)/%/.stamp/global_place: $(VIEWS) $(BUILD)/%/2_floorplan.odb flow/global_place.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/.stamp/global_place
+	$(call run,3_1_gpl,$(OPENROAD_ENV) $(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/%/.stamp/scan_stitch: $(VIEWS) $(BUILD)/%/3_1_gpl.odb flow/scan_stitch.tcl flow/%_settings.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/3_1_scan.odb: $(BUILD)/%/.stamp/scan_stitch
+	$(call run,3_1_scan_stitch,$(OPENROAD_ENV) $(OPENROAD) flow/scan_stitch.tcl)
+
+$(BUILD)/%/.stamp/resize: $(VIEWS) $(BUILD)/%/3_1_scan.odb flow/resize.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/3_2_place.odb: $(BUILD)/%/.stamp/resize
+	$(call run,3_2_resize,$(OPENROAD_ENV) $(OPENROAD) flow/resize.tcl)
+
+# SLICE ABSTRACT
+$(SLICE)/.stamp/abstract: $(SLICE)/3_2_place.odb flow/abstract.tcl constraints/prx_slice.shift.sdc constraints/prx_slice_common.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(SLICE)/prx_slice.lef: $(SLICE)/.stamp/abstract
+	$(call run,4_abstract_lef,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+
+$(SLICE)/prx_slice_%.lib: $(SLICE)/.stamp/abstract
+	$(call run,4_abstract_$*,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lib CORNER=$* $(OPENROAD) flow/abstract.tcl)
+
+# LEVEL TARGETS
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+place-slice: $(SLICE)/3_2_place.odb
+abstract-slice: $(SLICE_VIEWS)
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_2_place.odb
+
+# CHECKS
+# check_stage runs once a mode, on the stitched global placement.
+define check_stage
+	@for mode in func mbist shift; do \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(SLICE) MODE=$$mode DB=$< $(OPENROAD) flow/check_stage.tcl \
+	    > $(BUILD)/$(1)/logs/check_stage_$$mode.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/logs/check_stage_$$mode.log; exit 1; }; \
+	  tail -n 1 $(BUILD)/$(1)/logs/check_stage_$$mode.log; \
+	done
+endef
+
+define check_floorplan
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(SLICE) DB=$< $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/check_floorplan.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/logs/check_floorplan.log
+endef
+
+check-stage-slice: $(SLICE)/3_1_scan.odb
+	$(call check_stage,prx_slice)
+
+check-stage-top: $(TOP)/3_1_scan.odb
+	$(call check_stage,prx_top)
+
+check-floorplan-slice: $(SLICE)/3_1_scan.odb
+	$(call check_floorplan,prx_slice)
+
+check-floorplan-top: $(TOP)/3_1_scan.odb
+	$(call check_floorplan,prx_top)
+
+ci-flow: check-stage-slice check-floorplan-slice
+
+# LANDING CHECKS
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff-slice ci-signoff-top ci-early
+ci: ci-signoff-slice ci-signoff-top ci-flow check-stage-top check-floorplan-top check-cases ci-early
+
+ci-signoff-slice:
+	$(SIGNOFF) run signoff/prx_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_prx_slice
+
+ci-signoff-top:
+	$(SIGNOFF) run signoff/prx_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_prx_top
+
+ci-early: $(SLICE)/3_1_scan.odb $(TOP)/3_1_scan.odb
+	$(SIGNOFF) run signoff/prx_slice.toml --early $(SLICE)/3_1_scan.odb
+	$(SIGNOFF) run signoff/prx_top.toml --early $(TOP)/3_1_scan.odb
+
+# FAILURE CASES
+# Each case must make its own check give its FAIL verdict. A case that
+# passes, or a check that stops without a verdict, fails this target.
+STAGE_CASES := $(sort $(wildcard tests/cases/stage_*))
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
+
+define expect_failure
+	  if $(2) > $(BUILD)/cases/$$name.log 2>&1; then \
+	    echo "$$name: $(1) passed, a failure was expected"; status=1; \
+	  elif grep -q "^$(1) .*: FAIL" $(BUILD)/cases/$$name.log; then \
+	    echo "$$name: $$(grep -m1 '^FAIL' $(BUILD)/cases/$$name.log)"; \
+	  else \
+	    echo "$$name: $(1) stopped without a verdict"; status=1; \
+	  fi
+endef
+
+check-cases: $(SLICE)/3_1_scan.odb $(TOP)/3_1_scan.odb
+	@mkdir -p $(BUILD)/cases
+	@status=0; \
+	for case in $(STAGE_CASES); do \
+	  name=$$(basename $$case); \
+	  $(call expect_failure,check_stage,LEVEL=prx_slice BUILD_DIR=$(SLICE) BLOCK_DIR=$(SLICE) MODE=func \
+	    DB=$(SLICE)/3_1_scan.odb CASE=$$case $(OPENROAD) flow/check_stage.tcl); \
+	done; \
+	for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); \
+	  level=prx_slice; case $$name in *_top_*) level=prx_top;; esac; \
+	  $(call expect_failure,check_floorplan,LEVEL=$$level BUILD_DIR=$(BUILD)/$$level BLOCK_DIR=$(SLICE) \
+	    DB=$(BUILD)/$$level/3_1_scan.odb CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl); \
+	done; \
+	exit $$status
+
+FORCE:

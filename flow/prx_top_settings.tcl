@@ -1,0 +1,44 @@
+# SYNTHESIS
+set period 833.3
+set abc_delay 650                       ;# period less flop, setup and margins
+set cell_estimate 14,000
+set flop_estimate {about 5,500}
+set named_registers {u_mbist.active_q u_reset_sync.sync_q}   ;# BIST select and the synchronizer, named by the constraints and scan
+set blackboxes {prx_slice}
+
+# FLOORPLAN
+set max_aspect 3.0
+set core_margin 1.08
+set keepout_size 30.0                   ;# core PLL at the southwest die corner
+set slice_channel 10.0
+set slice_keepout_gap 1.0
+set buffer_strip 5.4                    ;# rows under the slices for the decoder port buffers
+set east_strip 10.0                     ;# room east of slice 3 for the command port buffers
+set north_strip_margin 8.1              ;# rows above and below the merge macros
+set merge_channel 30.0                  ;# between the merge macros, for their data flops
+set context_channel 20.0
+set context_east_band 25.0              ;# command arbiter beside the east pins
+set sram_halo 1.0
+
+# Pin edges of each pair face the channel between them, and slices 2 and 3
+# are mirrored so that every slice's sec_* pins face the merge.
+set macro_orient [dict create \
+  u_slice0 R0 u_slice1 R0 u_slice2 MY u_slice3 MY \
+  u_span_calc.u_context_a.u_macro MY u_span_calc.u_context_b.u_macro R0 \
+  {u_merge.g_macro[0].u_sram.u_macro} MY {u_merge.g_macro[1].u_sram.u_macro} R0]
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60
+set tap_distance 25
+
+# SCAN
+set scan_chains 8
+set scan_first_chain 32
+set scan_max_length 1000
+set scan_excluded {u_reset_sync.*}
