@@ -42,6 +42,27 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Scan ports outside shift, and functional ports in shift, keep the budgets
+# that the SDC gives them in the other modes, so every port path is timed in
+# every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["rst_n", "iss_*", "rel_*", "sec_*", "bist_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

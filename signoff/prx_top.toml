@@ -46,6 +46,34 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer runs on test_clk and still releases rst_n through its two flops"
 
+# PORT BUDGETS OUTSIDE THEIR MODES
+# Scan ports outside shift, and functional ports in shift, keep the budgets
+# that the SDC gives them in the other modes, so every port path is timed in
+# every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dec*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["req_*", "cmd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["host_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,61 @@
+CUJAM-PRX runs
+==============
+
+Every run below was made with the project's own flow (``make``) on this
+machine, at SS (0.63 V, 100 C) with the func constraints. Placement timing
+uses placement parasitics and ideal clocks, so hold is not yet judged and no
+routing has been done. Area is the placed standard-cell area without taps
+and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - 11e7fd9
+     - prx_slice
+     - placement
+     - +33.7
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 3,383
+   * - P2
+     - 11e7fd9
+     - prx_top
+     - placement, chains over 1,000
+     - -1.0
+     - -1.0
+     - not run
+     - not routed
+     - not run
+     - 4,997
+   * - P3
+     - 16adbff
+     - prx_top
+     - placement
+     - -3.2
+     - -13.9
+     - not run
+     - not routed
+     - not run
+     - 4,786
+
+Records:
+
+* ``trial_synthesis.rst``: cell counts and the choice of 32 tracker entries.
+* ``early_start.rst``: the rate miss of the single-sector run and the early
+  start of a sector.
+* ``top_scan_chains.rst``: the top's chains over 1,000 flops (P2) and the
+  removal of the sector-bus repeaters (P3).
+* ``placement.rst``: the placed slice and top (P1, P3).
