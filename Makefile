@@ -22,7 +22,8 @@ VIEWS = $$(views_$$*)
 
 .PHONY: all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top ci-flow check-stage-slice check-stage-top \
-  check-floorplan-slice check-floorplan-top check-cases FORCE
+  check-floorplan-slice check-floorplan-top check-cases FORCE \
+  cts-slice route-slice finish-slice gds-slice cts-top route-top finish-top gds-top
 
 all: place-top
 
@@ -99,15 +100,65 @@ $(BUILD)/%/.stamp/resize: $(VIEWS) $(BUILD)/%/3_1_scan.odb flow/resize.tcl flow/
 $(BUILD)/%/3_2_place.odb: $(BUILD)/%/.stamp/resize
 	$(call run,3_2_resize,$(OPENROAD_ENV) $(OPENROAD) flow/resize.tcl)
 
+# CLOCK TREE
+$(BUILD)/%/.stamp/cts: $(VIEWS) $(BUILD)/%/3_2_place.odb flow/cts.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/.stamp/cts
+	$(call run,4_cts,$(OPENROAD_ENV) $(OPENROAD) flow/cts.tcl)
+
+# ROUTING
+$(BUILD)/%/.stamp/global_route: $(VIEWS) $(BUILD)/%/4_cts.odb flow/global_route.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/.stamp/global_route
+	$(call run,5_1_grt,$(OPENROAD_ENV) $(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/%/.stamp/detail_route: $(VIEWS) $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/.stamp/detail_route
+	$(call run,5_2_route,$(OPENROAD_ENV) $(OPENROAD) flow/detail_route.tcl)
+
+# FINISH
+$(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/5_2_route.odb flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/.stamp/finish
+	$(call run,6_finish,$(OPENROAD_ENV) $(OPENROAD) flow/finish.tcl)
+
+# GDS
+# Cells stay instances of the kit's layouts, and the top takes the routed
+# slice's own GDS. The fakeram macros have no layout in the kit.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x256.lef
+KIT_GDS := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+gds_prx_slice :=
+gds_prx_top := $(SLICE)/6_final.gds
+lefs_prx_slice :=
+lefs_prx_top := $(SLICE)/prx_slice.lef
+
+$(BUILD)/%/.stamp/gds: $$(gds_$$*) $$(lefs_$$*) $(BUILD)/%/6_final.def flow/stream_gds.py FORCE
+	$(stamp)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/.stamp/gds
+	$(call run,6_gds,python3 flow/stream_gds.py --design $* --def $(@D)/6_final.def \
+	  --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(lefs_$*) --gds $(KIT_GDS) $(gds_$*) \
+	  --allow-empty 'fakeram.*' --out $@)
+	@cat $(@D)/logs/*.time > $(@D)/reports/run_times.txt
+
 # SLICE ABSTRACT
-$(SLICE)/.stamp/abstract: $(SLICE)/3_2_place.odb flow/abstract.tcl constraints/prx_slice.shift.sdc constraints/prx_slice_common.tcl $(COMMON) FORCE
+# The top reads views of the routed slice, with its tree and extracted wires.
+$(SLICE)/.stamp/abstract: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/abstract.tcl constraints/prx_slice.shift.sdc constraints/prx_slice_common.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(SLICE)/prx_slice.lef: $(SLICE)/.stamp/abstract
-	$(call run,4_abstract_lef,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+	$(call run,7_abstract_lef,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl)
 
 $(SLICE)/prx_slice_%.lib: $(SLICE)/.stamp/abstract
-	$(call run,4_abstract_$*,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lib CORNER=$* $(OPENROAD) flow/abstract.tcl)
+	$(call run,7_abstract_$*,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lib CORNER=$* $(OPENROAD) flow/abstract.tcl)
 
 # LEVEL TARGETS
 synth-slice: $(SLICE)/1_synth.v
@@ -117,6 +168,14 @@ abstract-slice: $(SLICE_VIEWS)
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_2_place.odb
+cts-slice: $(SLICE)/4_cts.odb
+route-slice: $(SLICE)/5_2_route.odb
+finish-slice: $(SLICE)/6_final.odb
+gds-slice: $(SLICE)/6_final.gds
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_2_route.odb
+finish-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
 
 # CHECKS
 # check_stage runs once a mode, on the stitched global placement.

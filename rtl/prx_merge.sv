@@ -168,7 +168,11 @@ module prx_merge (
       complete_write_q <= '0;
     end else begin
       if (pi_write) begin
-        complete_q[complete_write_q] <= pi_slot;
+        for (int entry = 0; entry < 3; entry++) begin
+          if (complete_write_q == 2'(entry)) begin
+            complete_q[entry] <= pi_slot;
+          end
+        end
         complete_write_q <= step_three(complete_write_q);
       end
       if (burst_start) begin

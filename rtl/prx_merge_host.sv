@@ -107,9 +107,13 @@ module prx_merge_host (
       queue_write_q <= '0;
     end else begin
       if (land) begin
-        queue_pi_q[queue_write_q] <= stage_pi_q[1];
-        queue_slot_q[queue_write_q] <= stage_slot_q[1];
-        queue_macro_q[queue_write_q] <= land_macro;
+        for (int entry = 0; entry < 4; entry++) begin
+          if (queue_write_q == 2'(entry)) begin
+            queue_pi_q[entry] <= stage_pi_q[1];
+            queue_slot_q[entry] <= stage_slot_q[1];
+            queue_macro_q[entry] <= land_macro;
+          end
+        end
         queue_write_q <= queue_write_q + 2'd1;
       end
       if (pop) begin

@@ -210,7 +210,11 @@ module prx_merge_input (
           position_q <= position_q + 9'd1;
         end else begin
           low_q[macro] <= 1'b1;
-          addr_q[macro] <= {slot_q, row[6:1]};
+          for (int m = 0; m < 2; m++) begin
+            if (macro == 1'(m)) begin
+              addr_q[m] <= {slot_q, row[6:1]};
+            end
+          end
           position_q <= position_q + 9'd1;
         end
       end

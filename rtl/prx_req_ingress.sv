@@ -267,7 +267,11 @@ module prx_req_ingress
     if (rst) begin
       format_q <= '0;
     end else if (write_format) begin
-      format_q[4*head_format_namespace +: 4] <= head_format_value;
+      for (int n = 0; n < NAMESPACES; n++) begin
+        if (head_format_namespace == 4'(n)) begin
+          format_q[4*n +: 4] <= head_format_value;
+        end
+      end
     end
   end
 

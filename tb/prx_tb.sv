@@ -24,6 +24,7 @@ module prx_tb;
   logic rst_n = 1'b1;
   logic reset_ending = 1'b0;
   logic judge = 1'b0;
+  logic test_segment = 1'b0;       // test-mode reset check, with the scoreboard's reset watch off
   logic scramble = 1'b0;
   logic model_rst_n;
 
@@ -200,7 +201,7 @@ module prx_tb;
 
   prx_ref_model model (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n | test_segment),
     .judge       (judge),
     .ready_watch (ready_watch),
     .req_valid   (req_valid),
@@ -999,6 +1000,15 @@ module prx_tb;
     latency_min = 400;
     latency_max = 600;
 
+    // TAGS OF EVERY ROW
+    // One read for each group of 16 tags ahead of the first BIST start, so a
+    // live tag that is never freed holds the start and the run stops.
+    for (int row = 0; row < 16; row++) begin
+      wait_room(row % 4, 4);
+      send_read_tagged(16 * row + (row % 16), row % 4, 3, 1, 1, store.CLEAN, 0, 0);
+    end
+    wait_quiet();
+
     // BIST BETWEEN READS
     // The stray codeword goes out once the reads ahead of the start have
     // left, so it meets the slices while BIST runs.
@@ -1056,6 +1066,42 @@ module prx_tb;
 
   // Resets in mid-traffic, each followed at once by a request and a stale
   // codeword.
+  // TEST-MODE RESET
+  // With test_mode set and clk still running, the block runs on test_clk, so
+  // the ready rises seven test_clk edges after rst_n rises, never within five.
+  task automatic check_test_mode_reset();
+    int edges;
+    wait_quiet();
+    test_segment = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge test_clk);
+    test_mode = 1'b1;
+    repeat (16) @(posedge test_clk);
+    @(negedge test_clk);
+    rst_n = 1'b1;
+    edges = 0;
+    while (edges < 30) begin
+      @(posedge test_clk);
+      #0.1;
+      edges++;
+      if (req_ready) begin
+        break;
+      end
+    end
+    if (edges < 6 || !req_ready) begin
+      model.fail($sformatf("in test mode req_ready rose %0d test_clk edges after rst_n rose (ready %0b), expected 7", edges, req_ready));
+    end
+    @(negedge test_clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge test_clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    test_segment = 1'b0;
+    apply_reset(1'b0);
+  endtask
+
   task automatic test_reset();
     int tag;
     keep_stale = 1'b1;
@@ -1103,6 +1149,10 @@ module prx_tb;
     wait_quiet();
     check_drops();
     send_readback(1);
+    wait_quiet();
+
+    check_test_mode_reset();
+    keep_busy(8, 8, SHAPE_ANY, 3);
     wait_quiet();
   endtask
 
