@@ -211,7 +211,7 @@ ci-flow: check-stage-slice check-floorplan-slice
 
 # LANDING CHECKS
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff-slice ci-signoff-top ci-early
 ci: ci-signoff-slice ci-signoff-top ci-flow check-stage-top check-floorplan-top check-cases ci-early

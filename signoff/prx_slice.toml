@@ -10,6 +10,12 @@ gds = "build/prx_slice/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The slice is tested where it stands, in the top's bench, which also needs
+# the merge's macros.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prx_slice.func.sdc"]
