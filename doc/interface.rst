@@ -439,5 +439,6 @@ a latency of two cycles: the slice sends a beat in cycle ``t`` only if
 
 From read grant to the beat at ``sec_*`` takes at most seven cycles, BIST
 muxes included, while ``sec_ready`` stays high. A sector may start once the
-slots of its first two codewords are full, so ``sec_valid`` can pause in
-mid-sector while its last codeword arrives.
+slots of its first two codewords are full and the header of its third has
+been accepted, so ``sec_valid`` can pause in mid-sector while its last
+codeword arrives.

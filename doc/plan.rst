@@ -107,7 +107,9 @@ slot is held only for the part of the sector that it carries. This cannot
 deadlock, because codewords are commanded in sector order: while the head
 sector waits for its last codeword, the only slots it holds are its first
 two, and no later sector holds any, so the last codeword always finds a free
-slot. Waiting for the third header keeps a codeword that never comes (lost
+slot. The argument needs at least three slots: with two, the cycle model
+deadlocks with the head sector holding both while it waits for its third
+header. Waiting for the third header keeps a codeword that never comes (lost
 inside an overlong one, say) from holding a merge slot, which would stop the
 other slices too. ``single600`` then measured 129.00.
 

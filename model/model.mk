@@ -5,13 +5,22 @@ MODEL_SAVED_GOAL := $(.DEFAULT_GOAL)
 MODEL_BUILD := build/model
 MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuttering
 MODEL_CC := cc -O2 -mcx16 -pthread
-MODEL_NAMES := prx_slots prx_tracker_pipe
+MODEL_NAMES := prx_slots prx_tracker_pipe prx_tracker_pipe_seven_slots
 
 .PHONY: model model-bugs
-.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)
+.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_BUILD)/prx_tracker_pipe_seven_slots.m
 
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(@D)
+	$(MODEL_RUMUR) --output $@ $<
+
+# The cycle model at the design's seven slots.
+$(MODEL_BUILD)/prx_tracker_pipe_seven_slots.m: model/prx_tracker_pipe.m
+	@mkdir -p $(@D)
+	sed -E 's/^  SLOTS: 3; /  SLOTS: 7; /' $< > $@
+	@if ! grep -q '^  SLOTS: 7; ' $@; then echo "seven-slot model: edit not applied"; exit 1; fi
+
+$(MODEL_BUILD)/prx_tracker_pipe_seven_slots.c: $(MODEL_BUILD)/prx_tracker_pipe_seven_slots.m
 	$(MODEL_RUMUR) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
@@ -36,7 +45,8 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.bin)
 # report given here. make model-bug-NAME keeps its trace in build/model/bugs.
 
 MODEL_BUG_NAMES := release-after-first-reader slot-before-descriptor command-before-slot exact-data \
-                   no-accept-bypass release-at-first-read free-entry-at-last-grant full-at-last-payload
+                   no-accept-bypass release-at-first-read free-entry-at-last-grant full-at-last-payload \
+                   read-third-before-full
 
 MODEL_BUG_release-after-first-reader := prx_slots RELEASE_AFTER_FIRST_READER
 MODEL_EXPECT_release-after-first-reader := a slot stays bound to its codeword while a reader needs it
@@ -60,7 +70,10 @@ MODEL_BUG_free-entry-at-last-grant := prx_tracker_pipe FREE_ENTRY_AT_LAST_GRANT
 MODEL_EXPECT_free-entry-at-last-grant := check stage read the descriptor of another sector
 
 MODEL_BUG_full-at-last-payload := prx_tracker_pipe FULL_AT_LAST_PAYLOAD
-MODEL_EXPECT_full-at-last-payload := slot read before its codeword ended
+MODEL_EXPECT_full-at-last-payload := sector status differs from the results of its codewords
+
+MODEL_BUG_read-third-before-full := prx_tracker_pipe READ_THIRD_BEFORE_FULL
+MODEL_EXPECT_read-third-before-full := beat read a slot before it was full
 
 define MODEL_BUG_RULE
 .PHONY: model-bug-$(1)

@@ -3,6 +3,7 @@ const
   ENTRIES: 2;
   SLOTS: 3;
   POSITIONS: 3;
+  START_POSITIONS: 2;
   SECTORS: 3;
   COMMANDS: 6;
   QUEUE_DEPTH: 2;
@@ -29,7 +30,7 @@ type
   Readers: 0..2;
   Copies: 0..2;
 
-  SlotState: enum { SLOT_FREE, SLOT_WAITING, SLOT_FULL };
+  SlotState: enum { SLOT_FREE, SLOT_WAITING, SLOT_FILLING, SLOT_FULL };
   MessageKind: enum { DESCRIPTOR, SLOT_MESSAGE };
 
   Entry: record
@@ -89,6 +90,7 @@ var
   -- FLASH AND DECODER
   returns: array [CommandId] of Copies;
   return_slot: array [CommandId] of SlotId;
+  filling: SlotId;          -- slot of the codeword on the decoder port
 
   finished: boolean;
 
@@ -231,17 +233,57 @@ begin
   return true;
 end;
 
-function assembled(e: EntryId): boolean;
+-- Sector 1 of a page starts at an odd word, so the beat that reads the
+-- last word of a position also reads the first word of the next one.
+function sector_seams(q: SectorId): boolean;
 begin
-  for p: Position do
-    if p < sector_positions(entry[e].sector) then
-      if isundefined(entry[e].map[p]) then
+  return q = 1;
+end;
+
+function position_full(e: EntryId; p: Position): boolean;
+begin
+  if p >= sector_positions(entry[e].sector) then
+    return true;
+  end;
+  if isundefined(entry[e].map[p]) then
+    return false;
+  end;
+  return slot[entry[e].map[p]].state = SLOT_FULL;
+end;
+
+function position_started(e: EntryId; p: Position): boolean;
+begin
+  if p >= sector_positions(entry[e].sector) then
+    return true;
+  end;
+  if isundefined(entry[e].map[p]) then
+    return false;
+  end;
+  return slot[entry[e].map[p]].state = SLOT_FILLING | slot[entry[e].map[p]].state = SLOT_FULL;
+end;
+
+-- A sector starts once its first two positions are full and the header of
+-- every later one has been taken, and a position is read once its slot,
+-- and across a seam the next one, is full.
+function readable(e: EntryId): boolean;
+var p: Position;
+begin
+  p := entry[e].next;
+  if p = 0 then
+    for t: Position do
+      if t < START_POSITIONS & !position_full(e, t) then
         return false;
       end;
-      if slot[entry[e].map[p]].state != SLOT_FULL then
+      if !position_started(e, t) then
         return false;
       end;
     end;
+  end;
+  if !position_full(e, p) then
+    return false;
+  end;
+  if sector_seams(entry[e].sector) & p + 1 < POSITIONS then
+    return position_full(e, p + 1);
   end;
   return true;
 end;
@@ -252,7 +294,8 @@ begin
        & queue_count = 0
        & rel_entries = 0
        & (forall s: SlotId do !rel_slot[s] end)
-       & (forall k: CommandId do returns[k] = 0 end);
+       & (forall k: CommandId do returns[k] = 0 end)
+       & isundefined(filling);
 end;
 
 procedure push(m: Message);
@@ -321,6 +364,7 @@ begin
     returns[k] := 0;
   end;
   undefine return_slot;
+  undefine filling;
 
   finished := false;
 end;
@@ -449,11 +493,14 @@ end;
 
 -- DECODER
 -- Returns come back in any order, and a second copy can come at any later
--- time, after its slot has been released and bound again.
+-- time, after its slot has been released and bound again. An accepted
+-- codeword fills its slot from its header to its end, and the port carries
+-- nothing else in between.
 
 ruleset k: CommandId do
-rule "decoder returns codeword"
+rule "decoder sends header"
   returns[k] > 0
+& isundefined(filling)
 ==>
 var s: SlotId;
 begin
@@ -465,12 +512,22 @@ begin
 
   if slot[s].state = SLOT_WAITING then
     if command_tag(slot[s].command) = command_tag(k) & command_codeword(slot[s].command) = command_codeword(k) then
-      slot[s].state := SLOT_FULL;
+      slot[s].state := SLOT_FILLING;
       slot[s].data := k;
       slot[s].seed_error := command_page(k) != command_page(slot[s].command);
+      filling := s;
     end;
   end;
 end;
+end;
+
+rule "decoder ends codeword"
+  !isundefined(filling)
+==>
+begin
+  assert slot[filling].state = SLOT_FILLING "end of a codeword for a slot that is not filling";
+  slot[filling].state := SLOT_FULL;
+  undefine filling;
 end;
 
 -- REALIGNER
@@ -478,7 +535,7 @@ end;
 rule "realigner reads slot"
   entry[head].busy
 & entry[head].next < sector_positions(entry[head].sector)
-& (entry[head].next > 0 | assembled(head))
+& readable(head)
 ==>
 var q: SectorId;
     p: Position;
@@ -576,3 +633,9 @@ cover "a codeword fills before one commanded earlier"
 
 cover "the ring has wrapped"
   head = 1 & entry[0].busy & entry[1].busy;
+
+cover "a started sector waits for its last codeword to fill"
+  entry[head].busy
+& entry[head].next > 0
+& entry[head].next < sector_positions(entry[head].sector)
+& !position_full(head, sector_positions(entry[head].sector) - 1);
