@@ -151,14 +151,23 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/.stamp/gds
 
 # SLICE ABSTRACT
 # The top reads views of the routed slice, with its tree and extracted wires.
-$(SLICE)/.stamp/abstract: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/abstract.tcl constraints/prx_slice.shift.sdc constraints/prx_slice_common.tcl $(COMMON) FORCE
+# SLICE_VIEWS_FROM = placed writes them from the placed slice instead, with
+# ideal clocks, so that the landing checks can place the top without routing.
+SLICE_VIEWS_FROM ?= routed
+ifeq ($(SLICE_VIEWS_FROM),placed)
+abstract_inputs := $(SLICE)/3_2_place.odb
+else
+abstract_inputs := $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+endif
+
+$(SLICE)/.stamp/abstract: $(abstract_inputs) flow/abstract.tcl constraints/prx_slice.shift.sdc constraints/prx_slice_common.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(SLICE)/prx_slice.lef: $(SLICE)/.stamp/abstract
-	$(call run,7_abstract_lef,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+	$(call run,7_abstract_lef,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lef VIEWS_FROM=$(SLICE_VIEWS_FROM) $(OPENROAD) flow/abstract.tcl)
 
 $(SLICE)/prx_slice_%.lib: $(SLICE)/.stamp/abstract
-	$(call run,7_abstract_$*,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lib CORNER=$* $(OPENROAD) flow/abstract.tcl)
+	$(call run,7_abstract_$*,LEVEL=prx_slice BUILD_DIR=$(@D) VIEW=lib CORNER=$* VIEWS_FROM=$(SLICE_VIEWS_FROM) $(OPENROAD) flow/abstract.tcl)
 
 # LEVEL TARGETS
 synth-slice: $(SLICE)/1_synth.v
@@ -213,8 +222,10 @@ ci-flow: check-stage-slice check-floorplan-slice
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-signoff-slice ci-signoff-top ci-early
-ci: ci-signoff-slice ci-signoff-top ci-flow check-stage-top check-floorplan-top check-cases ci-early
+.PHONY: ci ci-signoff-slice ci-signoff-top ci-early netlist-sim bist-map
+ci:
+	$(MAKE) SLICE_VIEWS_FROM=placed ci-signoff-slice ci-signoff-top ci-flow check-stage-top check-floorplan-top \
+	  check-cases ci-early netlist-sim bist-map
 
 ci-signoff-slice:
 	$(SIGNOFF) run signoff/prx_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_prx_slice
@@ -259,3 +270,27 @@ check-cases: $(SLICE)/3_1_scan.odb $(TOP)/3_1_scan.odb
 	exit $$status
 
 FORCE:
+
+# NETLIST CHECKS
+# Four-state reset and scan flush of the placed netlists, and the BIST map.
+netlist-sim: $(SLICE)/3_2_place.odb $(TOP)/3_2_place.odb
+	BUILD=$(BUILD) bash scripts/netlist_sim.sh
+
+bist-map: $(SLICE)/3_2_place.odb $(TOP)/3_2_place.odb
+	@for level in prx_slice prx_top; do \
+	  DB=$(BUILD)/$$level/3_2_place.odb MAP=$(BUILD)/$$level/reports/bist_map.txt $(OPENROAD) scripts/bist_map.tcl \
+	    > $(BUILD)/$$level/logs/bist_map.log 2>&1 || { tail -n 20 $(BUILD)/$$level/logs/bist_map.log; exit 1; }; \
+	  tail -n 1 $(BUILD)/$$level/logs/bist_map.log; \
+	done
+
+# Cases that each netlist check must fail on. They take about six minutes
+# each, so they stay out of the landing checks.
+check-netlist-cases: $(SLICE)/3_2_place.odb $(TOP)/3_2_place.odb
+	@mkdir -p $(BUILD)/cases
+	@if NETSIM_OUT=$(BUILD)/netsim_chain CASE=tests/cases/netlist_cut_chain.tcl CASE_LEVEL=prx_slice BUILD=$(BUILD) \
+	    bash scripts/netlist_sim.sh > $(BUILD)/netsim_chain.log 2>&1; then echo "netlist_cut_chain: passed, expected a failure"; exit 1; fi
+	@if NETSIM_OUT=$(BUILD)/netsim_ready CASE=tests/cases/netlist_unknown_ready.tcl CASE_LEVEL=prx_top BUILD=$(BUILD) \
+	    bash scripts/netlist_sim.sh > $(BUILD)/netsim_ready.log 2>&1; then echo "netlist_unknown_ready: passed, expected a failure"; exit 1; fi
+	@if DB=$(SLICE)/3_2_place.odb MAP=$(BUILD)/cases/bist_map.txt CASE=tests/cases/bist_map_cut_enable.tcl \
+	    $(OPENROAD) scripts/bist_map.tcl > $(BUILD)/cases_bist_map.log 2>&1; then echo "bist_map_cut_enable: passed, expected a failure"; exit 1; fi
+	@echo "netlist and BIST map cases fail as expected"

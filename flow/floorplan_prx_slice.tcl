@@ -78,7 +78,26 @@ set column_x [list \
 # realigner and output stage beside the north pins.
 set free_height [expr {$core_uy - $core_ly - 2 * $sram_height}]
 set south_y [expr {$core_ly + round($free_height * $south_band_share / $row_height) * $row_height}]
-set row_y [list $south_y [expr {$south_y + ceil($sram_height / $row_height) * $row_height}]]
+
+# Each bank row moves up to the next row edge that puts the banks' M4 pins
+# on M4 tracks. Off the tracks the router can reach a pin only through a
+# via, and every pin of a bank then competes for one M5 track at its edge.
+set track_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+set pin_box [[$sram_master findMTerm clk] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc on_tracks {y} {
+  global track_origin track_step pin_offset row_height
+  for {set step 0} {$step < $track_step} {incr step} {
+    if {([dbu $y] + $pin_offset - $track_origin) % $track_step == 0} {
+      return $y
+    }
+    set y [expr {$y + $row_height}]
+  }
+  utl::error FLW 2 "no row edge puts the bank pins on M4 tracks"
+}
+set south_y [on_tracks $south_y]
+set row_y [list $south_y [on_tracks [expr {$south_y + ceil($sram_height / $row_height) * $row_height}]]]
 
 dict for {bank inst} $banks {
   set column [expr {$bank % 4}]
@@ -137,7 +156,7 @@ puts $file [format "utilization     %.2f%% (target %.0f%%)" [expr {100 * $utiliz
 puts $file [format "aspect          %.3f" [expr {max($core_ux - $core_lx, $core_uy - $core_ly) / min($core_ux - $core_lx, $core_uy - $core_ly)}]]
 puts $file [format "channels        %.2f um" [expr {[lindex $column_x 1] - $core_lx - $sram_width}]]
 puts $file [format "south band      %.2f um" [expr {$south_y - $core_ly}]]
-puts $file [format "north band      %.2f um" [expr {$core_uy - $south_y - 2 * $sram_height}]]
+puts $file [format "north band      %.2f um" [expr {$core_uy - [lindex $row_y 1] - $sram_height}]]
 close $file
 puts [exec cat $build/reports/floorplan.txt]
 

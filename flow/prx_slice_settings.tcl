@@ -34,3 +34,17 @@ set scan_chains 8
 set scan_first_chain 0
 set scan_max_length 1000
 set scan_excluded {}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5                 ;# the platform's clock estimate is 51 ohm/um, M5 has 19
+set min_clock_layer M4
+set hold_margin 10
+set sram_clock_lead 2                   ;# tree levels that the SRAMs run ahead of their flops
+
+# GLOBAL ROUTE
+set grt_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
