@@ -3,9 +3,10 @@ CUJAM-PRX runs
 
 Every run below was made with the project's own flow (``make``) on this
 machine, at SS (0.63 V, 100 C) with the func constraints. Placement timing
-uses placement parasitics and ideal clocks, so hold is not yet judged and no
-routing has been done. Area is the placed standard-cell area without taps
-and macros.
+uses placement parasitics and ideal clocks, and global-route timing the
+router's estimated parasitics with propagated clocks. Hold is given at SS
+and FF after repair. Area is the placed standard-cell area without taps and
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +52,17 @@ and macros.
      - not run
      - 4,786
 
+   * - P4
+     - 5ca1d7d
+     - prx_slice
+     - clock tree, global route (detailed route running)
+     - -4.4
+     - -5.2
+     - SS +33.5, FF -1.2
+     - 0
+     - not run
+     - not reported
+
 Records:
 
 * ``trial_synthesis.rst``: cell counts and the choice of 32 tracker entries.
@@ -59,3 +71,6 @@ Records:
 * ``top_scan_chains.rst``: the top's chains over 1,000 flops (P2) and the
   removal of the sector-bus repeaters (P3).
 * ``placement.rst``: the placed slice and top (P1, P3).
+* ``slice_route.rst``: the slice's clock tree and global route (P4).
+* ``mutants.rst``: the mutant draws at both levels.
+* ``netlist_checks.rst``: four-state reset, scan flush and BIST map.

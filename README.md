@@ -38,7 +38,10 @@ clocks, so it is an estimate until the routed run.
 | Top aspect | at most 3:1 | 2.51 (602 x 239 um) | run P3 |
 | Channels between slices | at most 12 um | 10.15 to 10.37 um | run P3 |
 | PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | run P3 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | runs P1, P3 |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975, all 40 flushed | runs P1, P3, netlist simulation |
+| Four-state reset | no control output unknown | all known and idle | netlist simulation (`62321bb`) |
+| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, slice and control passing | `signoff --only mutants` (`26946d0`) |
 | Static IR drop | slice 1%, top 2% | not run | |
 | Port budgets, skew, slew | as locked | early sign-off passes both levels | `signoff --early` |
 | DRC, LVS, antennas | clean | not run | |
@@ -52,10 +55,14 @@ the testbench with eleven runs that all pass, early sign-off of the
 constraints at both levels, and placement of both levels on designed
 floorplans within 5% of the period.
 
-Open: clock tree, hold repair, routing, GDS and views from the routed slice,
-the whole `signoff run` at both levels, flat timing, static IR drop, the
-scan shift simulation, the four-state reset simulation and the BIST map.
-`signoff/pending` lists the misses that are known.
+Also run on the placed netlists: the four-state reset check, the scan
+flush through all 40 chains and the BIST map (`runs/netlist_checks.rst`).
+
+Open: routing and GDS of both levels (the scripts exist and the slice's tree
+and global route are built, see `runs/`), views from the routed slice, the
+whole `signoff run` at both levels, flat timing and static IR drop.
+`signoff/pending` lists the misses that are known. The mutant survivors are
+listed in `runs/mutants.rst`.
 
 ## Layout of the repository
 
@@ -84,8 +91,11 @@ The test command is
 
     make ci
 
-which runs sign-off's lock, design and bench checks at both levels, the
-flow of both levels through global placement with the own stage, floorplan
-and scan checks, the failing cases of those checks, and early sign-off of
-both placed levels. `.ci/run` calls it. `make place-top` builds both levels
+which runs sign-off's lock, design, bench and mutant checks at both levels,
+the flow of both levels through placement with the own stage, floorplan and
+scan checks and the failing cases of those checks, early sign-off of both
+placed levels, the netlist simulation and the BIST map. For this the top
+reads views of the placed slice. `.ci/run` calls it. `make check-netlist-cases`
+shows the netlist checks failing on their bad cases, and `make model` runs
+the protocol models. `make place-top` builds both levels
 through placement from a clean checkout. Outputs go to `build/`.
