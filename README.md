@@ -98,4 +98,6 @@ placed levels, the netlist simulation and the BIST map. For this the top
 reads views of the placed slice. `.ci/run` calls it. `make check-netlist-cases`
 shows the netlist checks failing on their bad cases, and `make model` runs
 the protocol models. `make place-top` builds both levels
-through placement from a clean checkout. Outputs go to `build/`.
+from a clean checkout, the slice routed first so that the top reads its
+routed views. `make place-top SLICE_VIEWS_FROM=placed` stops the slice at
+placement. Outputs go to `build/`.
