@@ -59,7 +59,8 @@ Test
 
 * Scan: 40 chains (``scan_in[i]`` to ``scan_out[i]``), chains 8k to 8k+7
   in slice ``k`` and chains 32 to 39 in the top, shifted on ``test_clk``
-  with ``test_mode`` = 1 and ``scan_en`` = 1. The chains invert, because
-  the kit's scan flop has only an inverted output.
+  with ``test_mode`` = 1 and ``scan_en`` = 1. The kit's scan flop has only
+  an inverted output, so each flop passes its data on inverted. Chain
+  lengths are in each level's ``reports/scan_chains.txt``.
 * Memory BIST is started and read back by packets on the request stream
   (interface note, "BIST start and readback"). It needs no test pin.
