@@ -44,6 +44,7 @@ define run
 	@start=$$(date +%s); \
 	  status=0; $(2) > $(@D)/logs/$(1).log 2>&1 || status=$$?; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(@D)/logs/$(1).time; \
+	  cat $(@D)/logs/*.time > $(@D)/reports/run_times.txt; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(@D)/logs/$(1).log; exit $$status; fi
 endef
 
@@ -117,11 +118,23 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/.stamp/global_route
 $(BUILD)/%/.stamp/detail_route: $(VIEWS) $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
 	$(stamp)
 
+# Detailed routing starts only from a global route without overflow whose
+# setup at SS and hold at FF are within GRT_WNS_LIMIT (ps) of being met.
+GRT_WNS_LIMIT ?= -50
+
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/.stamp/detail_route
-	$(call run,5_2_route,$(OPENROAD_ENV) $(OPENROAD) flow/detail_route.tcl)
+	@awk -v limit=$(GRT_WNS_LIMIT) ' \
+	  /^(setup wns SS|hold wns FF) \(ps\)/ && $$NF + 0 < limit { print "$*: global route " $$0 ", limit " limit " ps"; bad = 1 } \
+	  /^overflow/ && $$NF != 0 { print "$*: global route overflow " $$NF; bad = 1 } \
+	  END { exit bad }' $(@D)/reports/grt.txt
+	$(call run,5_2_route,$(OPENROAD_ENV) ROUTE_STEP=route $(OPENROAD) flow/detail_route.tcl)
+
+# The routed level's DRC, wire and extracted timing reports.
+$(BUILD)/%/5_2_route.spef: $(BUILD)/%/5_2_route.odb
+	$(call run,5_3_route_report,$(OPENROAD_ENV) ROUTE_STEP=report $(OPENROAD) flow/detail_route.tcl)
 
 # FINISH
-$(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/5_2_route.odb flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE
+$(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.spef flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/.stamp/finish
@@ -147,7 +160,6 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/.stamp/gds
 	$(call run,6_gds,python3 flow/stream_gds.py --design $* --def $(@D)/6_final.def \
 	  --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(lefs_$*) --gds $(KIT_GDS) $(gds_$*) \
 	  --allow-empty 'fakeram.*' --out $@)
-	@cat $(@D)/logs/*.time > $(@D)/reports/run_times.txt
 
 # SLICE ABSTRACT
 # The top reads views of the routed slice, with its tree and extracted wires.

@@ -153,17 +153,29 @@ foreach entry $sram_pins {
 # A block's clock pin must lead the top's registers by the block's own
 # insertion delay (its timing view's clock tree path, midway between min
 # and max), so that its registers and the top's share one mean arrival.
-# Each block takes the tree net whose estimated arrival at the pin comes
-# nearest that target, through a buffer beside the pin, and gets delay
-# buffers if it is still early.
+# The blocks get a branch of their own from the root, buffered along its
+# length. The latest block then sets the target, the register tree is
+# delayed at its root to meet it, and earlier blocks get delay buffers.
 proc rise_arrival {pin_name} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
     if {[dict exists $corners SS]} {
       return [sta::time_sta_ui [dict get $corners SS]]
     }
   }
-  return ""
+  utl::error FLW 42 "no SS clock arrival at $pin_name"
+}
+
+# A macro's clock pin carries no clock arrival of its own here, so the pin
+# is measured at the output of the buffer that drives it.
+proc pin_arrival {pin} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  utl::error FLW 43 "[[$pin getInst] getName]/clk has no driver"
 }
 
 proc clock_tree_path {lib kind} {
@@ -177,63 +189,84 @@ proc clock_tree_path {lib kind} {
   return $value
 }
 
+proc pin_names {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return $names
+}
+
+proc add_delays {count loads location prefix} {
+  global clock_root_buffer
+  for {set delay 0} {$delay < $count} {incr delay} {
+    insert_buffer -buffer_cell $clock_root_buffer -net [[[lindex $loads 0] getNet] getName] \
+      -load_pins [pin_names $loads] -location $location \
+      -buffer_name clkdly_${prefix}_$delay -net_name clknet_${prefix}_$delay
+  }
+}
+
 set block_report {}
 if {[llength $block_pins]} {
+  set root_net [$block findNet [lindex $block_pins 0 1]]
+  set tree_loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] root_x root_y
+    } else {
+      lappend tree_loads $iterm
+    }
+  }
+  set root_location [list [expr {double($root_x) / $dbu_um}] [expr {double($root_y) / $dbu_um}]]
+
+  foreach entry $block_pins {
+    [lindex $entry 0] connect $root_net
+  }
+  foreach entry $block_pins {
+    set pin [lindex $entry 0]
+    set name [string map {. _} [[$pin getInst] getName]]
+    insert_buffer -buffer_cell $clock_root_buffer -net [$root_net getName] -load_pins [pin_names [list $pin]] \
+      -location $root_location -buffer_name clkbuf_$name -net_name clknet_$name
+  }
+  repair_clock_nets -max_wire_length $block_clock_wire
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set register_mean [mean_clock_arrival clk SS]
 
+  set register_mean [mean_clock_arrival clk SS]
+  set leads {}
+  set latest $register_mean
   foreach entry $block_pins {
-    lassign $entry pin root
-    set inst [$pin getInst]
-    set lib $::env(BLOCK_DIR)/[[$inst getMaster] getName]_SS.lib
+    set pin [lindex $entry 0]
+    set lib $::env(BLOCK_DIR)/[[[$pin getInst] getMaster] getName]_SS.lib
     set early [clock_tree_path $lib min]
     set late [clock_tree_path $lib max]
     set insertion [expr {$early > 0 ? ($early + $late) / 2 : $late}]
-    set target [expr {$register_mean - $insertion}]
+    set lead [expr {[pin_arrival $pin] + $insertion}]
+    lappend leads [list $pin $insertion $lead]
+    puts [format "%-10s pin %6.1f + insertion %6.1f = %6.1f ps before delays, registers %6.1f ps" [[$pin getInst] getName] [pin_arrival $pin] $insertion $lead $register_mean]
+    set latest [expr {max($latest, $lead)}]
+  }
 
-    lassign [ungated_tree [$block findNet $root]] parents places leaves
+  add_delays [expr {int(round(($latest - $register_mean) / $clock_delay_step))}] $tree_loads $root_location registers
+  foreach entry $leads {
+    lassign $entry pin insertion lead
     set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set chosen ""
-    set best 0
-    dict for {name location} $places {
-      foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      set arrival [rise_arrival [$driver getName]/Y]
-      if {$arrival eq ""} {
-        continue
-      }
-      # Buffer delay and the Elmore delay of an M5 wire from the net's
-      # driver to the pin, in ps for a length in um.
-      set length [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu_um)}]
-      set estimate [expr {$arrival + 25 + 0.085 * $length + 0.0017 * $length * $length}]
-      if {$chosen eq "" || abs($estimate - $target) < $best} {
-        set chosen $name
-        set best [expr {abs($estimate - $target)}]
-      }
-    }
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu_um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu_um}]]
+    add_delays [expr {int(round(($latest - $lead) / $clock_delay_step))}] [list $pin] $location [string map {. _} [[$pin getInst] getName]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
 
-    set name [string map {. _} [$inst getName]]
-    set pin_name [$inst getName]/clk
-    $pin connect [$block findNet $chosen]
-    insert_buffer -buffer_cell $clock_root_buffer -net $chosen -load_pins [list $pin_name] \
-      -location [list [expr {double($x) / $dbu_um}] [expr {double($y) / $dbu_um}]] -buffer_name clkbuf_$name -net_name clknet_$name
-    estimate_parasitics -placement
-    set arrival [rise_arrival $pin_name]
-    for {set delay 0} {$delay < 8 && $arrival < $target - 12} {incr delay} {
-      insert_buffer -buffer_cell $clock_root_buffer -net [[$pin getNet] getName] -load_pins [list $pin_name] \
-        -location [list [expr {double($x) / $dbu_um}] [expr {double($y) / $dbu_um}]] -buffer_name clkdly_${name}_$delay -net_name clknet_${name}_$delay
-      estimate_parasitics -placement
-      set arrival [rise_arrival $pin_name]
-    }
-    lappend block_report [format "%-10s on %-28s insertion %6.1f  target %6.1f  pin %6.1f ps" [$inst getName] $chosen $insertion $target $arrival]
-    puts [lindex $block_report end]
+  set register_mean [mean_clock_arrival clk SS]
+  lappend block_report [format "registers  mean %6.1f ps (SS)" $register_mean]
+  foreach entry $leads {
+    lassign $entry pin insertion lead
+    set arrival [pin_arrival $pin]
+    lappend block_report [format "%-10s pin %6.1f + insertion %6.1f = %6.1f ps (SS)" [[$pin getInst] getName] $arrival $insertion [expr {$arrival + $insertion}]]
+  }
+  foreach line $block_report {
+    puts $line
   }
 }
 

@@ -18,13 +18,6 @@ foreach corner {SS FF} {
   }
 }
 
-read_db $build/5_1_grt.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-
 proc slack {scene side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
 }
@@ -34,47 +27,53 @@ proc tns {scene} {
 }
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc $build/reports/route_drc_markers.rpt \
-  -verbose 1
+# The route and its report run as separate steps, so that a fault in the
+# report never costs the routed database.
+set step $::env(ROUTE_STEP)
+if {$step eq "route"} {
+  read_db $build/5_1_grt.odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  detailed_route \
+    -output_drc $build/reports/route_drc_markers.rpt \
+    -verbose 1
+  write_db $build/5_2_route.odb
+  exit
+}
 
-# The database is written before extraction, which drops the router's
-# patches.
-write_db $build/5_2_route.odb
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
 
 # DRC AND WIRES
 set markers {}
-if {[file exists $build/reports/route_drc_markers.rpt]} {
-  set stream [open $build/reports/route_drc_markers.rpt]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {violation type: (.*)$} $line -> rule]} {
-      dict incr markers [string trim $rule]
-    }
+set stream [open $build/reports/route_drc_markers.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {violation type: (.*)$} $line -> rule]} {
+    dict incr markers [string trim $rule]
   }
-  close $stream
 }
+close $stream
 set marker_count 0
 foreach count [dict values $markers] {
   incr marker_count $count
 }
 set antenna_nets [check_antennas]
 
-set dbu_um [$block getDbUnitsPerMicron]
-set wire_length 0
 set open_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open_nets [$net getName]
-    }
-    continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
   }
-  incr wire_length [$wire getLength]
 }
+utl::redirectStringBegin
+report_wire_length -summary -detailed_route
+set wire_report [string trim [utl::redirectStringEnd]]
 
 set file [open $build/reports/route_drc.txt w]
 puts $file [format "router markers      %d" $marker_count]
@@ -83,7 +82,7 @@ dict for {rule count} $markers {
 }
 puts $file [format "antenna violations  %d nets" $antenna_nets]
 puts $file [format "unrouted nets       %d %s" [llength $open_nets] [lrange $open_nets 0 4]]
-puts $file [format "wire length         %.0f um (signal and clock nets)" [expr {double($wire_length) / $dbu_um}]]
+puts $file $wire_report
 close $file
 puts [exec cat $build/reports/route_drc.txt]
 
@@ -116,5 +115,4 @@ report_clock_skew -hold -scenes FF -digits 1 >> $build/reports/route_timing.txt
 report_checks -path_delay max -scenes SS -format full_clock_expanded -digits 1 >> $build/reports/route_timing.txt
 report_checks -path_delay min -scenes SS -format full_clock_expanded -digits 1 >> $build/reports/route_timing.txt
 report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1 >> $build/reports/route_timing.txt
-report_parasitic_annotation >> $build/reports/route_timing.txt
 puts [exec head -7 $build/reports/route_timing.txt]

@@ -4,8 +4,15 @@ set block [ord::get_db_block]
 
 # FILL
 # Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires beside them.
-filler_placement $fill_cells
+# the wires beside them. A filler must carry the implant of its neighbours,
+# so each one named in the settings comes in all three flavors.
+set fillers {}
+foreach cell $fill_cells {
+  foreach suffix {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$suffix]
+  }
+}
+filler_placement $fillers
 check_placement
 global_connect
 
@@ -44,12 +51,12 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu_um / $dbu_um}]
 set used_area 0.0
 set cell_area 0.0
 set cells 0
-set fillers 0
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu_um / $dbu_um}]
-  if {[$master getName] in $fill_cells} {
-    incr fillers
+  if {[$master getName] in $fillers} {
+    incr fill_count
     continue
   }
   set used_area [expr {$used_area + $area}]
@@ -63,7 +70,7 @@ set file [open $build/reports/final.txt w]
 puts $file [format "cells          %d (taps, macros and fill left out)" $cells]
 puts $file [format "cell area      %.1f um2" $cell_area]
 puts $file [format "utilization    %.1f%% (cells, taps and macros over the core)" [expr {100 * $used_area / $core_area}]]
-puts $file [format "fill cells     %d" $fillers]
+puts $file [format "fill cells     %d" $fill_count]
 foreach line $grid_report {
   puts $file "grid           $line"
 }

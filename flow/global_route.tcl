@@ -80,19 +80,26 @@ set before [list [slack SS max] [tns SS] [slack SS min] [slack FF min]]
 
 # TIMING REPAIR
 # Global routes are longer than the placement estimate. The moved and new
-# cells are routed again incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-utl::redirectStringBegin
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -verbose
-set log [utl::redirectStringEnd]
-puts $log
-set final_overflow [overflow $log]
+# cells are routed again incrementally. At the top that incremental route
+# stops with GRT-0229 (a usage count of 65535 on one edge), so a level
+# with grt_repair at 0 is left unrepaired here.
+set final_overflow $first_overflow
+if {![info exists grt_repair] || $grt_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  utl::redirectStringBegin
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -verbose
+  set log [utl::redirectStringEnd]
+  puts $log
+  set final_overflow [overflow $log]
+} else {
+  unset_case_analysis [get_ports scan_en]
+}
 
 estimate_parasitics -global_routing
 set shift_hold [list [slack SS min] [slack FF min]]

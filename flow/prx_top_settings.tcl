@@ -51,9 +51,12 @@ set min_clock_layer M4
 set hold_margin 10
 set sram_clock_lead 2                   ;# tree levels that the SRAMs run ahead of their flops
 set clock_fixed_cells {u_clock_mux.*}   ;# the root stays beside the PLL keep-out
+set block_clock_wire 60                 ;# um between buffers on the slices' branch
+set clock_delay_step 22                 ;# ps, one BUFx12 in a delay chain at SS
 
 # GLOBAL ROUTE
 set grt_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt_repair 0                        ;# see global_route.tcl
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

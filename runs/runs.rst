@@ -63,6 +63,27 @@ macros.
      - not run
      - not reported
 
+   * - P5
+     - after 34ef3fd
+     - prx_slice
+     - routed, filled, GDS
+     - -3.4 (extracted)
+     - -3.4
+     - SS +28.4, FF +3.3
+     - 0
+     - 0
+     - not reported
+   * - P6
+     - after 34ef3fd
+     - prx_top
+     - global route, stopped
+     - -1140.3
+     - -66,094
+     - SS -250.4, FF -236.8
+     - 0
+     - not routed
+     - not reported
+
 Records:
 
 * ``trial_synthesis.rst``: cell counts and the choice of 32 tracker entries.
@@ -71,6 +92,7 @@ Records:
 * ``top_scan_chains.rst``: the top's chains over 1,000 flops (P2) and the
   removal of the sector-bus repeaters (P3).
 * ``placement.rst``: the placed slice and top (P1, P3).
-* ``slice_route.rst``: the slice's clock tree and global route (P4).
+* ``slice_route.rst``: the slice's clock tree and routes (P4, P5) and the
+  top's global route (P6).
 * ``mutants.rst``: the mutant draws at both levels.
 * ``netlist_checks.rst``: four-state reset, scan flush and BIST map.

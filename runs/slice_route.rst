@@ -47,3 +47,33 @@ on. Global routing closes with no overflow and is within 5 ps of
 the targets. Detailed routing was started on this database and had not
 finished when this record was written, so DRC, extracted timing and the
 GDS are not yet known.
+
+Detailed route of the slice (P5)
+--------------------------------
+
+With the bank pins on M4 tracks the slice routed in 51 minutes with no DRC
+marker, no antenna violation and no unrouted net (179,795 um of wire). With
+extracted parasitics the worst setup path, ending at ``sec_sector[0]``, is
+at -3.4 ps at SS, and hold is +28.4 ps at SS and +3.3 ps at FF, below the
+10 ps margin that repair aimed for. The finished slice has 23,132 cells at
+56.8% utilization, its supply nets pass the grid check, and its GDS was
+streamed (the fakeram macros are empty cells, since the kit has no layout
+for them). Its views were written from the routed slice, one corner a
+session. No repair was made after detailed routing.
+
+Top global route (P6)
+---------------------
+
+The top's stock clock tree added 583 delay buffers and about 3 ns of
+latency with the slices as sinks, so the slices got their own buffered
+branch from the clock mux, delayed to the registers' mean arrival (slices
+800.7 to 817.1 ps against 826.7 ps at SS). The plan's trunk is not built.
+Global routing then took 40 minutes to clear its overflow, because
+placement had put buffers in the 10 um channels between slices and those
+nets detour through the north strip. It ended at -1,140 ps setup and
+-237 ps hold at FF, repair after it could not be routed again (GRT-0228,
+GRT-0229, GRT-0183), and detailed routing was not started. The reset path
+(-321 ps at the tree) looks like a constraint fault: its set_max_delay is
+measured from an input delay that carries the clock's latency. The fix
+needs the channels kept free of cells or a horizontal route over the
+slices, and is the next work.
