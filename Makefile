@@ -23,7 +23,7 @@ VIEWS = $$(views_$$*)
 .PHONY: all synth-slice floorplan-slice place-slice abstract-slice \
   synth-top floorplan-top place-top ci-flow check-stage-slice check-stage-top \
   check-floorplan-slice check-floorplan-top check-cases FORCE \
-  cts-slice route-slice finish-slice gds-slice cts-top route-top finish-top gds-top
+  cts-slice route-slice eco-slice finish-slice gds-slice cts-top route-top eco-top finish-top gds-top
 
 all: place-top
 
@@ -133,12 +133,27 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/.stamp/detail_route
 $(BUILD)/%/5_2_route.spef: $(BUILD)/%/5_2_route.odb
 	$(call run,5_3_route_report,$(OPENROAD_ENV) ROUTE_STEP=report $(OPENROAD) flow/detail_route.tcl)
 
+# ECO
+# The last violations of the routed level are repaired in place: clock
+# delays for early port registers, slew, setup and hold, then an
+# incremental route of the changed nets.
+$(BUILD)/%/.stamp/eco: $(VIEWS) $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.spef flow/eco.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/.stamp/eco
+	$(call run,5_3_eco,$(OPENROAD_ENV) $(OPENROAD) flow/eco.tcl)
+
 # FINISH
-$(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.spef flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE
+# A level named in ECO_LEVELS is finished from its ECO database, any other
+# from its routed one.
+ECO_LEVELS ?=
+FINISH_FROM = $(if $(filter $*,$(ECO_LEVELS)),5_3_eco.odb,5_2_route.odb)
+
+$(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/$$(FINISH_FROM) flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/.stamp/finish
-	$(call run,6_finish,$(OPENROAD_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run,6_finish,$(OPENROAD_ENV) FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl)
 
 # GDS
 # Cells stay instances of the kit's layouts, and the top takes the routed
@@ -191,10 +206,12 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_2_place.odb
 cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_2_route.odb
+eco-slice: $(SLICE)/5_3_eco.odb
 finish-slice: $(SLICE)/6_final.odb
 gds-slice: $(SLICE)/6_final.gds
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 finish-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -232,7 +249,7 @@ ci-flow: check-stage-slice check-floorplan-slice
 
 # LANDING CHECKS
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff-slice ci-signoff-top ci-early netlist-sim bist-map
 ci:
@@ -306,3 +323,76 @@ check-netlist-cases: $(SLICE)/3_2_place.odb $(TOP)/3_2_place.odb
 	@if DB=$(SLICE)/3_2_place.odb MAP=$(BUILD)/cases/bist_map.txt CASE=tests/cases/bist_map_cut_enable.tcl \
 	    $(OPENROAD) scripts/bist_map.tcl > $(BUILD)/cases_bist_map.log 2>&1; then echo "bist_map_cut_enable: passed, expected a failure"; exit 1; fi
 	@echo "netlist and BIST map cases fail as expected"
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level,
+# then the project's own checks on the final databases. Each step runs
+# whatever failed before it, and the target fails if any step did.
+STA ?= sta
+FLAT_MODES := func mbist shift
+
+.PHONY: signoff signoff-build signoff-checks flat-timing final-checks bump-sources
+
+# The bump array that feeds the top's M9 mesh, as sign-off's power sources.
+bump-sources: $(TOP)/2_floorplan.odb
+	DB=$< OUT=signoff/prx_top.sources.toml $(OPENROAD) scripts/bump_sources.tcl
+signoff: signoff-build
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-build: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds
+
+signoff-checks:
+	@mkdir -p $(BUILD)/signoff_logs
+	@status=0; \
+	DB=$(TOP)/2_floorplan.odb OUT=$(BUILD)/signoff_logs/prx_top.sources.toml $(OPENROAD) scripts/bump_sources.tcl \
+	  > $(BUILD)/signoff_logs/bump_sources.log 2>&1 || status=1; \
+	cmp -s $(BUILD)/signoff_logs/prx_top.sources.toml signoff/prx_top.sources.toml \
+	  || { echo "signoff/prx_top.sources.toml differs from the grid: make bump-sources"; status=1; }; \
+	for level in prx_slice prx_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_logs/$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff_logs/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in SS FF; do \
+	    BUILD=$(BUILD) MODE=$$mode CORNER=$$corner $(STA) -no_init -exit scripts/flat_timing.tcl \
+	      > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	    tail -n 1 $(BUILD)/flat/$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# Floorplan, scan and clock targets, the netlist simulations and the BIST
+# map, on the final databases.
+final-checks:
+	@status=0; \
+	for level in prx_slice prx_top; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level BLOCK_DIR=$(SLICE) DB=$(BUILD)/$$level/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/$$level/logs/check_floorplan_final.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/$$level/logs/check_floorplan_final.log; \
+	  DB=$(BUILD)/$$level/6_final.odb MAP=$(BUILD)/$$level/reports/bist_map_final.txt $(OPENROAD) scripts/bist_map.tcl \
+	    > $(BUILD)/$$level/logs/bist_map_final.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/$$level/logs/bist_map_final.log; \
+	done; \
+	STAGE=6_final NETSIM_OUT=$(BUILD)/netsim_final BUILD=$(BUILD) bash scripts/netlist_sim.sh \
+	  > $(BUILD)/netsim_final.log 2>&1 || status=1; \
+	grep -E "^(NETLIST|chain)" $(BUILD)/netsim_final.log | tail -n 41; \
+	exit $$status
+
+# A case that the flat timing script must fail on, outside the landing
+# checks because it needs both routed levels.
+check-flat-cases: $(SLICE)/6_final.v $(TOP)/6_final.v
+	@mkdir -p $(BUILD)/cases
+	@for case in $(sort $(wildcard tests/cases/flat_*.tcl)); do \
+	  name=$$(basename $$case); \
+	  if BUILD=$(BUILD) MODE=func CORNER=SS CASE=$$case $(STA) -no_init -exit scripts/flat_timing.tcl \
+	      > $(BUILD)/cases/$$name.log 2>&1; then echo "$$name: passed, a failure was expected"; exit 1; fi; \
+	  grep -q "^flat_timing .*: FAIL" $(BUILD)/cases/$$name.log || { echo "$$name: stopped without a verdict"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 '^FAIL' $(BUILD)/cases/$$name.log)"; \
+	done

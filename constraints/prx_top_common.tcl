@@ -52,19 +52,22 @@ budget 415 [get_ports host_tready] \
 budget 375 [get_ports cmd_ready] [get_ports {cmd_valid cmd_data[*]}]
 
 # Scan
-# Outside shift the chains carry no data, and their ports keep the ordinary
-# 400 ps budget so that every path to and from them stays timed.
+# Outside shift the chains carry no data, and their ports are timed from
+# the clock edge itself, so that every path to and from them stays timed
+# while the top's wires to slice 3, 500 um from the scan pins, keep the
+# rest of the cycle.
 set scan_inputs [get_ports {scan_in[*]}]
 if {$mode eq "shift"} {
   set scan_inputs [get_ports {scan_en scan_in[*]}]
 }
-budget [expr {$mode eq "shift" ? 2000 : 400}] $scan_inputs [get_ports {scan_out[*]}]
+budget [expr {$mode eq "shift" ? 2000 : 0}] $scan_inputs [get_ports {scan_out[*]}]
 
 # Reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
-
 # rst_n is asserted asynchronously and released through the synchronizer,
-# so it has no hold requirement. Its setup is bounded to one period, which
-# brings the assertion to both synchronizer flops within a cycle.
+# so it has no hold requirement. Its setup is bounded to one period from
+# the port, which brings the assertion to both synchronizer flops within a
+# cycle. The bound ignores clock latency, so its launch is the ideal edge
+# and not the registers' mean arrival.
+set_input_delay -clock [get_name $clock] 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 833.3 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

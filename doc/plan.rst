@@ -257,6 +257,9 @@ a flop at both ends, and we split the cycle between the levels.
   and have none. A stage there would cost 580 flops, and the top must stay
   under the 8,000 flops that eight chains of at most 1,000 can hold.
 * Minimum delays are 0, and scan ports have 2 ns in shift at 10 ns.
+  Outside shift the top's scan ports are timed from the clock edge itself
+  (0 ps), because the chains carry no data then and the wires from the
+  scan pins in the north-west to slice 3 are about 500 um long.
 
 Floorplan
 ---------
@@ -306,6 +309,14 @@ the top's registers, with matched branches to slices 0 and 3 and to slices
 from its timing model, and the registers next to the root get the delay
 that their short route lacks. SRAM clock pins hang on the register tree.
 
+The trunk is about 410 um long with a ``BUFx12`` every 60 um, and the
+branches to the slices are buffered at the same spacing. Slices 1 and 2
+lie closer to the split and get delay buffers at their pins, and the
+register trees get delay buffers at the split, each added one at a time
+until it lies within half a buffer (11 ps at SS) of its target. The
+channels between the slices have no rows and a placement blockage, so no
+buffer of the tree or of any other net can stand in them.
+
 Power
 ~~~~~
 
@@ -314,6 +325,9 @@ M5 over each bank's M4 supply pins. Its supply pins are its M6 straps. The
 top gives its own cells and macros the same rails, straps and macro grids,
 adds M7 straps over the slices and an M8/M9 mesh, and is fed from a
 flip-chip bump array on M9 at a pitch of 50 um, VDD and VSS alternating.
+The array is centred on the die with at least 15 um from a bump to the
+edge (12 by 5 bumps on the top), and each bump feeds the M9 straps of its
+net under its 16 um pad, or the nearest one where none lies under it.
 The static drop limit of 3% is split into 2% at the top and 1% in the
 slice, with 3 mW for each 256x64 and 8 mW for each 256x256 macro (these
 macro figures are estimates).
@@ -329,3 +343,23 @@ prx_top (own)  14,000              2 fakeram_256x64,     about 5,500
                                    2 fakeram7_256x256
 all levels     110,000             36
 =============  ==================  ====================  ===================
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen from the commit that first records this section. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit message. The outlines are fixed with it:
+
+=============  ======================  ===========================================
+level          die (um)                derived from
+=============  ======================  ===========================================
+prx_slice      132.192 x 131.490       53% utilization of 3,293 um2 of cells with
+                                       scan and 5,618 um2 of banks, aspect 1.005
+prx_top        602.208 x 255.690       the slice row (30 um keep-out, four slices,
+                                       three 10 um channels, 10 um east strip) and
+                                       a north strip of the merge macros' 84 um
+                                       with 16.2 um of rows above and below
+=============  ======================  ===========================================
+
+Both outlines stand as goals in the levels' sign-off configurations.

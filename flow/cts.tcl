@@ -156,23 +156,23 @@ foreach entry $sram_pins {
 # The blocks get a branch of their own from the root, buffered along its
 # length. The latest block then sets the target, the register tree is
 # delayed at its root to meet it, and earlier blocks get delay buffers.
-proc rise_arrival {pin_name} {
+proc rise_arrival {pin_name {corner SS}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-    if {[dict exists $corners SS]} {
-      return [sta::time_sta_ui [dict get $corners SS]]
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
     }
   }
-  utl::error FLW 42 "no SS clock arrival at $pin_name"
+  utl::error FLW 42 "no $corner clock arrival at $pin_name"
 }
 
 # A macro's clock pin carries no clock arrival of its own here, so the pin
 # is measured at the output of the buffer that drives it.
-proc pin_arrival {pin} {
+proc pin_arrival {pin {corner SS}} {
   foreach iterm [[$pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]
     }
   }
   utl::error FLW 43 "[[$pin getInst] getName]/clk has no driver"
@@ -206,19 +206,106 @@ proc add_delays {count loads location prefix} {
   }
 }
 
+# The buffers that follow a net one after another, each the only load of
+# the net before it, and the net where the chain ends.
+proc buffer_chain {net} {
+  set cells {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [list $cells $net]
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
 set block_report {}
 if {[llength $block_pins]} {
-  set root_net [$block findNet [lindex $block_pins 0 1]]
+  # TRUNK
+  # The net from the clock mux to the register trees' roots is rebuilt on
+  # the planned route: north along the west edge into the north strip, then
+  # east along the strip's south side to the split above the channel
+  # between the middle blocks. The tree builder's own route crosses the
+  # blocks and leaves its buffers in the channels.
+  set mux_net [$block findNet [lindex $block_pins 0 1]]
+  lassign [buffer_chain $mux_net] trunk_cells split_net
+  set loads {}
+  foreach iterm [$split_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set split_loads $loads
+  foreach iterm $split_loads {
+    $iterm disconnect
+    $iterm connect $mux_net
+  }
+  set trunk_nets {}
+  foreach inst $trunk_cells {
+    lappend trunk_nets [[$inst findITerm Y] getNet]
+  }
+  foreach inst $trunk_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $trunk_nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set block_boxes {}
+  set strip_y 0
+  foreach entry $block_pins {
+    set box [[[lindex $entry 0] getInst] getBBox]
+    lappend block_boxes [list [$box xMin] [$box xMax]]
+    set strip_y [expr {max($strip_y, [$box yMax])}]
+  }
+  set block_boxes [lsort -integer -index 0 $block_boxes]
+  set middle [expr {[llength $block_boxes] / 2}]
+  set split_x [expr {([lindex $block_boxes [expr {$middle - 1}] 1] + [lindex $block_boxes $middle 0]) / 2.0 / $dbu_um}]
+  set strip_y [expr {double($strip_y) / $dbu_um + $clock_strip_offset}]
+  lassign [[[$mux_net getFirstOutput] getInst] getLocation] mux_x mux_y
+  set mux_x [expr {double($mux_x) / $dbu_um}]
+  set mux_y [expr {double($mux_y) / $dbu_um}]
+  set west_x [expr {double([[$block getCoreArea] xMin]) / $dbu_um + 1.0}]
+
+  set rise [expr {abs($strip_y - $mux_y) + abs($west_x - $mux_x)}]
+  set trunk_length [expr {$rise + $split_x - $west_x}]
+  set trunk_count [expr {int(ceil($trunk_length / $block_clock_wire))}]
+  for {set k $trunk_count} {$k >= 1} {incr k -1} {
+    set distance [expr {$trunk_length * $k / $trunk_count}]
+    if {$distance <= $rise} {
+      set location [list $west_x [expr {$mux_y + ($strip_y - $mux_y) * $distance / $rise}]]
+    } else {
+      set location [list [expr {$west_x + $distance - $rise}] $strip_y]
+    }
+    set loads {}
+    foreach iterm [$mux_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    insert_buffer -buffer_cell $clock_root_buffer -net [$mux_net getName] -load_pins [pin_names $loads] \
+      -location $location -buffer_name clktrunk_$k -net_name clknet_trunk_$k
+  }
+  set root_net [lindex [buffer_chain $mux_net] 1]
+  set root_location [list $split_x $strip_y]
+  puts [format "trunk %.1f um, %d buffers, split at %.1f %.1f um" $trunk_length $trunk_count $split_x $strip_y]
+
+  # BLOCK BRANCHES
   set tree_loads {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] root_x root_y
-    } else {
+    if {[$iterm isInputSignal]} {
       lappend tree_loads $iterm
     }
   }
-  set root_location [list [expr {double($root_x) / $dbu_um}] [expr {double($root_y) / $dbu_um}]]
-
   foreach entry $block_pins {
     [lindex $entry 0] connect $root_net
   }
@@ -248,22 +335,45 @@ if {[llength $block_pins]} {
     set latest [expr {max($latest, $lead)}]
   }
 
-  add_delays [expr {int(round(($latest - $register_mean) / $clock_delay_step))}] $tree_loads $root_location registers
+  # Delay buffers go in one at a time, each followed by a fresh measure,
+  # until the registers and then each block lie within half a buffer of
+  # the target.
+  set count 0
+  while {$latest - $register_mean > $clock_delay_step / 2 && $count < $max_clock_delays} {
+    add_delays 1 $tree_loads $root_location registers_$count
+    incr count
+    detailed_placement
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk SS]
+  }
   foreach entry $leads {
     lassign $entry pin insertion lead
     set box [$pin getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu_um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu_um}]]
-    add_delays [expr {int(round(($latest - $lead) / $clock_delay_step))}] [list $pin] $location [string map {. _} [[$pin getInst] getName]]
+    set prefix [string map {. _} [[$pin getInst] getName]]
+    set count 0
+    while {$register_mean - ([pin_arrival $pin] + $insertion) > $clock_delay_step / 2 && $count < $max_clock_delays} {
+      add_delays 1 [list $pin] $location ${prefix}_$count
+      incr count
+      detailed_placement
+      estimate_parasitics -placement
+    }
   }
   detailed_placement
   estimate_parasitics -placement
 
-  set register_mean [mean_clock_arrival clk SS]
-  lappend block_report [format "registers  mean %6.1f ps (SS)" $register_mean]
-  foreach entry $leads {
-    lassign $entry pin insertion lead
-    set arrival [pin_arrival $pin]
-    lappend block_report [format "%-10s pin %6.1f + insertion %6.1f = %6.1f ps (SS)" [[$pin getInst] getName] $arrival $insertion [expr {$arrival + $insertion}]]
+  foreach corner {SS FF} {
+    set register_mean [mean_clock_arrival clk $corner]
+    lappend block_report [format "registers  mean %6.1f ps ($corner)" $register_mean]
+    foreach entry $block_pins {
+      set pin [lindex $entry 0]
+      set lib $::env(BLOCK_DIR)/[[[$pin getInst] getMaster] getName]_$corner.lib
+      set early [clock_tree_path $lib min]
+      set late [clock_tree_path $lib max]
+      set insertion [expr {$early > 0 ? ($early + $late) / 2 : $late}]
+      set arrival [pin_arrival $pin $corner]
+      lappend block_report [format "%-10s pin %6.1f + insertion %6.1f = %6.1f ps ($corner)" [[$pin getInst] getName] $arrival $insertion [expr {$arrival + $insertion}]]
+    }
   }
   foreach line $block_report {
     puts $line
@@ -275,6 +385,9 @@ set tree_cells [llength [$block getInsts]]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers.
+# The budgets' reference register is chosen from the arrivals that the
+# parasitics give, so they are estimated before the SDC is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement

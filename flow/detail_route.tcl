@@ -41,8 +41,6 @@ if {$step eq "route"} {
 }
 
 read_db $build/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
@@ -93,6 +91,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_2_route.spef
 read_spef -corner SS $build/5_2_route.spef
 read_spef -corner FF $build/5_2_route.spef
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
 
 set setup [list [slack SS max] [tns SS]]
 set hold [list [slack SS min] [slack FF min]]

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/5_2_route.odb
+read_db $build/$::env(FINISH_FROM)
 set block [ord::get_db_block]
 
 # FILL

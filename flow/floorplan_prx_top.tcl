@@ -94,22 +94,36 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
-set keepout_ux [dbu $keepout_size]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $keepout_ux || [$box xMin] >= $keepout_ux} {
-    continue
+# Rows are cut back wherever cells must not go, so that taps and end caps
+# stand only where cells can.
+proc cut_rows {lx ly ux uy} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $uy || [$box yMax] <= $ly || [$box xMin] >= $ux || [$box xMax] <= $lx} {
+      continue
+    }
+    set site_master [$row getSite]
+    set site_dbu [$site_master getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set row_lx [$box xMin]
+    set row_ux [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($lx - $row_lx) / $site_dbu}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site_master $row_lx $y $orient HORIZONTAL $left_sites $site_dbu
+    }
+    set start [expr {int(ceil(double($ux - $row_lx) / $site_dbu)) * $site_dbu + $row_lx}]
+    set right_sites [expr {($row_ux - $start) / $site_dbu}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site_master $start $y $orient HORIZONTAL $right_sites $site_dbu
+    }
   }
-  set site_master [$row getSite]
-  set site_dbu [$site_master getWidth]
-  set start [expr {int(ceil(double($keepout_ux - [$box xMin]) / $site_dbu)) * $site_dbu + [$box xMin]}]
-  set sites [expr {([$box xMax] - $start) / $site_dbu}]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site_master $start $y $orient HORIZONTAL $sites $site_dbu
 }
+
+cut_rows 0 0 [dbu $keepout_size] [dbu $keepout_size]
 
 # SLICES
 for {set k 0} {$k < 4} {incr k} {
@@ -118,10 +132,22 @@ for {set k 0} {$k < 4} {incr k} {
   [dict get $slices u_slice$k] setPlacementStatus FIRM
 }
 
+# SLICE CHANNELS
+# The channels carry wires only. A cell placed there reaches the north strip
+# by a detour, because the slices beside it take every layer up to M6.
+for {set k 1} {$k < 4} {incr k} {
+  set channel_lx [expr {[lindex $slice_x [expr {$k - 1}]] + $slice_width}]
+  set channel_ux [lindex $slice_x $k]
+  set channel [list [dbu $channel_lx] [dbu $slice_y] [dbu $channel_ux] [dbu [expr {$slice_y + $slice_height}]]]
+  odb::dbBlockage_create $block {*}$channel
+  cut_rows {*}$channel
+}
+
 # NORTH STRIP
-# The merge macros stand back to back about the die centre, pin edges out
-# toward their own channels, under the host pins. The context macros face
-# each other across a channel in the north-east, near the command pins.
+# The merge macros stand on either side of the die centre under the host
+# pins, their pin edges facing the channel between them, which holds their
+# data flops. The context macros face each other across a channel in the
+# north-east, near the command pins.
 set north_y [expr {$slice_y + $slice_height}]
 set strip_height [expr {$core_uy - $north_y}]
 set centre_x [expr {($core_lx + $core_ux) / 2}]

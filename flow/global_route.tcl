@@ -19,10 +19,15 @@ foreach corner {SS FF} {
 }
 
 read_db $build/4_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The budgets' reference register is chosen from the arrivals that the
+# parasitics give, so they are estimated before the SDC is read.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set start_cells [llength [$block getInsts]]

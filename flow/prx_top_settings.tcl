@@ -14,8 +14,8 @@ set slice_channel 10.0
 set slice_keepout_gap 1.0
 set buffer_strip 5.4                    ;# rows under the slices for the decoder port buffers
 set east_strip 10.0                     ;# room east of slice 3 for the command port buffers
-set north_strip_margin 8.1              ;# rows above and below the merge macros
-set merge_channel 30.0                  ;# between the merge macros, for their data flops
+set north_strip_margin 16.2             ;# rows above and below the merge macros, for the host register and merge inputs
+set merge_channel 60.0                  ;# between the merge macros, whose 1,050 pins face it, for their data flops
 set context_channel 20.0
 set context_east_band 25.0              ;# command arbiter beside the east pins
 set sram_halo 1.0
@@ -51,12 +51,14 @@ set min_clock_layer M4
 set hold_margin 10
 set sram_clock_lead 2                   ;# tree levels that the SRAMs run ahead of their flops
 set clock_fixed_cells {u_clock_mux.*}   ;# the root stays beside the PLL keep-out
-set block_clock_wire 60                 ;# um between buffers on the slices' branch
+set block_clock_wire 60                 ;# um between buffers on the trunk and the slices' branches
+set clock_strip_offset 2.0              ;# um from the slices' north edge to the trunk
 set clock_delay_step 22                 ;# ps, one BUFx12 in a delay chain at SS
+set max_clock_delays 12
 
 # GLOBAL ROUTE
 set grt_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set grt_repair 0                        ;# see global_route.tcl
+set grt_repair 1
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -69,6 +69,17 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# UNUSED PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["dec_tag[14]", "dec_tag[15]"]
+reason = "the tag's slice field routes the codeword at the top and is the same for every codeword that reaches one slice"
+
+[[allow]]
+what = "unread_input"
+names = ["iss_data[54]", "iss_data[55]", "iss_data[56]", "iss_data[57]", "iss_data[58]", "iss_data[59]", "iss_data[60]", "iss_data[61]", "iss_data[62]", "iss_data[63]"]
+reason = "iss_data bits 63 to 54 are reserved in both message formats of the issue port"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -76,3 +87,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+
+# OUTLINE
+# Fixed at RTL freeze: 53% utilization of the synthesized cells with scan
+# and the eight banks, at an aspect of 1.005.
+[[goal]]
+figure = "die_width_um"
+min = 132.19
+max = 132.20
+
+[[goal]]
+figure = "die_height_um"
+min = 131.48
+max = 131.50

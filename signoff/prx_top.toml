@@ -1,4 +1,4 @@
-include = "signoff/prx_top.limits.toml"
+include = ["signoff/prx_top.limits.toml", "signoff/prx_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -47,14 +47,14 @@ modes = ["shift"]
 reason = "in shift the synchronizer runs on test_clk and still releases rst_n through its two flops"
 
 # PORT BUDGETS OUTSIDE THEIR MODES
-# Scan ports outside shift, and functional ports in shift, keep the budgets
-# that the SDC gives them in the other modes, so every port path is timed in
-# every mode.
+# Functional ports in shift keep the budgets that the SDC gives them in the
+# other modes, and scan ports outside shift are timed from the clock edge,
+# so every port path is timed in every mode.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["dec*"]
@@ -81,3 +81,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+
+# OUTLINE
+# Fixed at RTL freeze: the slice row, the keep-out and the east strip set
+# the width, and the north strip around the merge macros the height.
+[[goal]]
+figure = "die_width_um"
+min = 602.20
+max = 602.21
+
+[[goal]]
+figure = "die_height_um"
+min = 255.68
+max = 255.70

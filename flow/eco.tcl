@@ -1,0 +1,260 @@
+# SESSION
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/${level}_settings.tcl
+set_thread_count 6
+source $platform_dir/liberty_suppressions.tcl
+file mkdir $build/reports
+
+define_corners SS FF
+foreach corner {SS FF} {
+  set block_libs {}
+  foreach block $blackboxes {
+    lappend block_libs $::env(BLOCK_DIR)/${block}_$corner.lib
+  }
+  foreach lib [concat [cell_libs $corner] $sram_libs $block_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $build/5_2_route.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+read_spef -corner SS $build/5_2_route.spef
+read_spef -corner FF $build/5_2_route.spef
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set block [ord::get_db_block]
+set dbu_um [$block getDbUnitsPerMicron]
+
+proc slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+
+proc tns {scene} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]
+}
+
+# Latency in ps at SS of every register clock pin, by pin name.
+proc register_latencies {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set found [sta::get_full_name $pin] [expr {[dict get $corners SS] * 1e12}]
+  }
+  return $found
+}
+
+# Registers whose data comes from a functional input or goes to a
+# functional output, named by their clock pins. Scan ports are left out,
+# because scan_en holds the chains still in this mode.
+proc port_registers {latencies} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]] && [get_name $port] ne "test_mode"} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set names {}
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end endpoint]
+    if {[catch {get_full_name [get_cells -of_objects $pin]} inst]} {
+      continue
+    }
+    if {[dict exists $latencies $inst/CLK]} {
+      dict set names $inst/CLK 1
+    }
+  }
+  foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [get_property $path_end startpoint]]
+    if {[dict exists $latencies $name]} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
+set before [list [slack SS max] [tns SS] [slack SS min] [slack FF min]]
+global_route -start_incremental
+set start_cells [llength [$block getInsts]]
+set start_insts {}
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# PORT REGISTER CLOCKS
+# Registers on port paths must stand near the mean clock arrival. Early
+# ones are split off their leaf net onto a buffer of their own, one more
+# buffer a round, until they lie within eco_port_skew of the mean.
+set eco_port_skew 20.0                  ;# ps, half the sign-off bound of 5% of the period
+set eco_clock_buffer BUFx4f_ASAP7_75t_L
+set latencies [register_latencies]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set port_pins [port_registers $latencies]
+set delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set groups {}
+  foreach name $port_pins {
+    if {[dict get $latencies $name] >= $mean - $eco_port_skew} {
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst [[sta::find_pin $name] instance]] findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $name
+  }
+  if {![dict size $groups]} {
+    break
+  }
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach name $pins {
+      lassign [[sta::sta_to_db_inst [[sta::find_pin $name] instance]] getLocation] inst_x inst_y
+      set x [expr {$x + double($inst_x) / $dbu_um / [llength $pins]}]
+      set y [expr {$y + double($inst_y) / $dbu_um / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $eco_clock_buffer -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name clkeco_$delay_count -net_name clknet_eco_$delay_count
+    incr delay_count
+  }
+  set latencies [register_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+}
+set port_early 0
+set port_late 0
+set port_worst 0.0
+foreach name $port_pins {
+  set offset [expr {[dict get $latencies $name] - $mean}]
+  set port_worst [expr {max($port_worst, abs($offset))}]
+  if {$offset < -$eco_port_skew} {
+    incr port_early
+  } elseif {$offset > $eco_port_skew} {
+    incr port_late
+  }
+}
+set clock_cells [expr {[llength [$block getInsts]] - $start_cells}]
+
+# REPAIR
+# Slew and capacitance first, then setup at SS, then hold at SS and FF with
+# scan_en free and held to its shift budget's minimum, so that the enable's
+# own paths are repaired too.
+repair_design
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells}]
+repair_timing -setup -repair_tns 100
+set setup_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells}]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells - $setup_cells}]
+set shift_hold [list [slack SS min] [slack FF min]]
+set_case_analysis 0 [get_ports scan_en]
+
+# PLACEMENT
+# Only new and resized cells move, so the routes of every other net stay.
+# They keep one site clear on each side, which leaves the pins of the
+# cells beside them reachable.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name] || [dict get $start_insts $name] ne [[$inst getMaster] getName]} {
+    dict set moved $name $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -instances [lmap name [dict keys $moved] {sta::find_instance $name}] -left 1 -right 1
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING
+# Every net of a new or resized cell loses its wires and is routed again,
+# and so does every net of a cell beside one. The router otherwise keeps
+# the old access points of those pins, finds them blocked and stops
+# (DRT-1231).
+set near_distance [expr {round(1.0 * $dbu_um)}]
+set bin_size [expr {round(10.0 * $dbu_um)}]
+set bins {}
+dict for {name inst} $moved {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $near_distance) / $bin_size}]} {$bx <= ([$box xMax] + $near_distance) / $bin_size} {incr bx} {
+    for {set by [expr {([$box yMin] - $near_distance) / $bin_size}]} {$by <= ([$box yMax] + $near_distance) / $bin_size} {incr by} {
+      dict lappend bins $bx,$by [list [expr {[$box xMin] - $near_distance}] [expr {[$box yMin] - $near_distance}] \
+        [expr {[$box xMax] + $near_distance}] [expr {[$box yMax] + $near_distance}]]
+    }
+  }
+}
+set touched [dict values $moved]
+foreach inst [$block getInsts] {
+  if {[dict exists $moved [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near_found 0
+  foreach bx [lsort -unique [list [expr {[$box xMin] / $bin_size}] [expr {[$box xMax] / $bin_size}]]] {
+    foreach by [lsort -unique [list [expr {[$box yMin] / $bin_size}] [expr {[$box yMax] / $bin_size}]]] {
+      if {$near_found || ![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach near [dict get $bins $bx,$by] {
+        lassign $near lx ly ux uy
+        if {[$box xMin] <= $ux && [$box xMax] >= $lx && [$box yMin] <= $uy && [$box yMax] >= $ly} {
+          set near_found 1
+          break
+        }
+      }
+    }
+  }
+  if {$near_found} {
+    lappend touched $inst
+  }
+}
+set dirty {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+detailed_route -output_drc $build/reports/eco_drc_markers.rpt -verbose 1
+
+# REPORT
+set file [open $build/reports/eco.txt w]
+puts $file "func constraints; before: routed SPEF, after: ECO estimates"
+puts $file [format "%-28s %10.1f %10.1f" "setup wns SS (ps)" [lindex $before 0] [slack SS max]]
+puts $file [format "%-28s %10.1f %10.1f" "setup tns SS (ps)" [lindex $before 1] [tns SS]]
+puts $file [format "%-28s %10.1f %10.1f" "hold wns SS (ps)" [lindex $before 2] [slack SS min]]
+puts $file [format "%-28s %10.1f %10.1f" "hold wns FF (ps)" [lindex $before 3] [slack FF min]]
+puts $file [format "%-28s %10s %10.1f" "hold wns SS, scan free (ps)" "" [lindex $shift_hold 0]]
+puts $file [format "%-28s %10s %10.1f" "hold wns FF, scan free (ps)" "" [lindex $shift_hold 1]]
+puts $file [format "port registers               %d, worst %.1f ps from the mean %.1f ps (SS)" [llength $port_pins] $port_worst $mean]
+puts $file [format "port registers off by more than %.0f ps: %d early, %d late" $eco_port_skew $port_early $port_late]
+puts $file [format "clock delay cells            %d" $clock_cells]
+puts $file [format "slew and capacitance cells   %d" $design_cells]
+puts $file [format "setup cells                  %d" $setup_cells]
+puts $file [format "hold cells                   %d" $hold_cells]
+puts $file [format "rerouted nets                %d" [dict size $dirty]]
+close $file
+puts [exec cat $build/reports/eco.txt]
+
+write_db $build/5_3_eco.odb
