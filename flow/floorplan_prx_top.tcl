@@ -152,7 +152,25 @@ set north_y [expr {$slice_y + $slice_height}]
 set strip_height [expr {$core_uy - $north_y}]
 set centre_x [expr {($core_lx + $core_ux) / 2}]
 
-set merge_y [expr {$north_y + round(($strip_height - $merge_height) / 2 / $row_height) * $row_height}]
+# Each macro row moves up to the next row edge that puts the macros' M4
+# pins on M4 tracks. Off the tracks the router reaches a pin only through
+# a via, and the pins of a macro then compete for the M5 tracks at its edge.
+set track_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+proc on_tracks {y master} {
+  global track_origin track_step row_height
+  set pin_box [[$master findMTerm clk] getBBox]
+  set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  for {set step 0} {$step < $track_step} {incr step} {
+    if {([dbu $y] + $pin_offset - $track_origin) % $track_step == 0} {
+      return $y
+    }
+    set y [expr {$y + $row_height}]
+  }
+  utl::error FLW 3 "no row edge puts the pins of [$master getName] on M4 tracks"
+}
+
+set merge_y [on_tracks [expr {$north_y + round(($strip_height - $merge_height) / 2 / $row_height) * $row_height}] $merge_master]
 set merge_x [list \
   [expr {floor(($centre_x - $merge_channel / 2 - $merge_width) / $site_width) * $site_width}] \
   [expr {ceil(($centre_x + $merge_channel / 2) / $site_width) * $site_width}]]
@@ -163,7 +181,7 @@ foreach name $merge_names x $merge_x {
   [dict get $merge_srams $name] setPlacementStatus FIRM
 }
 
-set context_y [expr {$north_y + round(($strip_height - $context_height) / 2 / $row_height) * $row_height}]
+set context_y [on_tracks [expr {$north_y + round(($strip_height - $context_height) / 2 / $row_height) * $row_height}] $context_master]
 set context_b_x [expr {floor(($core_ux - $context_east_band - $context_width) / $site_width) * $site_width}]
 set context_a_x [expr {floor(($context_b_x - $context_channel - $context_width) / $site_width) * $site_width}]
 foreach name [lsort [dict keys $contexts]] x [list $context_a_x $context_b_x] {
