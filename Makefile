@@ -146,7 +146,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/.stamp/eco
 # FINISH
 # A level named in ECO_LEVELS is finished from its ECO database, any other
 # from its routed one.
-ECO_LEVELS ?=
+ECO_LEVELS ?= prx_slice
 FINISH_FROM = $(if $(filter $*,$(ECO_LEVELS)),5_3_eco.odb,5_2_route.odb)
 
 $(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/$$(FINISH_FROM) flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE

@@ -143,7 +143,7 @@ set clock_cells [expr {[llength [$block getInsts]] - $start_cells}]
 # REPAIR
 # Slew and capacitance first, then setup at SS, then hold at SS and FF with
 # scan_en free and held to its shift budget's minimum, so that the enable's
-# own paths are repaired too.
+# own paths are repaired too, then slew again.
 repair_design
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells}]
 repair_timing -setup -repair_tns 100
@@ -152,6 +152,11 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells - $setup_cells}]
+
+# Hold buffers on wide nets such as scan_en can slow their other loads
+# past the slew limit, so slew is repaired once more.
+repair_design
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
 set_case_analysis 0 [get_ports scan_en]
 
