@@ -52,15 +52,14 @@ budget 415 [get_ports host_tready] \
 budget 375 [get_ports cmd_ready] [get_ports {cmd_valid cmd_data[*]}]
 
 # Scan
-# Outside shift the chains carry no data, and their ports are timed from
-# the clock edge itself, so that every path to and from them stays timed
-# while the top's wires to slice 3, 500 um from the scan pins, keep the
-# rest of the cycle.
+# Outside shift the chains carry no data. Their ports keep a 50 ps budget
+# there, so that every path to and from them stays timed while the top's
+# wires to slice 3, 500 um from the scan pins, keep the rest of the cycle.
 set scan_inputs [get_ports {scan_in[*]}]
 if {$mode eq "shift"} {
   set scan_inputs [get_ports {scan_en scan_in[*]}]
 }
-budget [expr {$mode eq "shift" ? 2000 : 0}] $scan_inputs [get_ports {scan_out[*]}]
+budget [expr {$mode eq "shift" ? 2000 : 50}] $scan_inputs [get_ports {scan_out[*]}]
 
 # Reset
 # rst_n is asserted asynchronously and released through the synchronizer,

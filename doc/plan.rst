@@ -257,9 +257,9 @@ a flop at both ends, and we split the cycle between the levels.
   and have none. A stage there would cost 580 flops, and the top must stay
   under the 8,000 flops that eight chains of at most 1,000 can hold.
 * Minimum delays are 0, and scan ports have 2 ns in shift at 10 ns.
-  Outside shift the top's scan ports are timed from the clock edge itself
-  (0 ps), because the chains carry no data then and the wires from the
-  scan pins in the north-west to slice 3 are about 500 um long.
+  Outside shift the top's scan ports get 50 ps, because the chains carry
+  no data then and the wires from the scan pins in the north-west to
+  slice 3 are about 500 um long.
 
 Floorplan
 ---------

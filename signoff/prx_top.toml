@@ -48,13 +48,13 @@ reason = "in shift the synchronizer runs on test_clk and still releases rst_n th
 
 # PORT BUDGETS OUTSIDE THEIR MODES
 # Functional ports in shift keep the budgets that the SDC gives them in the
-# other modes, and scan ports outside shift are timed from the clock edge,
-# so every port path is timed in every mode.
+# other modes, and scan ports outside shift get 50 ps, so every port path
+# is timed in every mode.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 
 [[timing.port]]
 name = ["dec*"]

@@ -1,0 +1,68 @@
+Top clock tree and routing (P9 to P12)
+======================================
+
+Run P6 had left the top at global route with -1,140 ps of setup and
+-237 ps of hold at FF. Four causes were read from its paths and layout,
+and each got its own fix before the next run.
+
+Clock trunk and slice channels (P9)
+-----------------------------------
+
+The tree builder's route from the clock mux crossed slice 0 and put its
+repeaters in the channel between slices 0 and 1, and the top's registers
+sat at a mean of 826.7 ps at SS. The slices' own branch started at the mux,
+so it shared only the mux with the registers: balanced at SS, it was about
+150 ps early at FF, because the registers' path was dominated by wire and
+the slices' by cells. Hold repair then placed 6,003 buffers, most of them
+on the sector buses into the merge.
+
+``flow/cts.tcl`` now removes the tree builder's trunk and builds the
+plan's: from the mux north along the west edge and east along the north
+strip's south side to a split above the channel between slices 1 and 2,
+with a ``BUFx12`` every 60 um. The slices' branches start at the split.
+The channels lost their rows and got placement blockages in
+``flow/floorplan_prx_top.tcl``. From the tree report::
+
+    trunk 408.1 um, 7 buffers, split at 310.9 140.0 um
+    registers  mean  753.1 ps (SS)      u_slice0 .. u_slice3  740.2 to 751.4 ps
+    registers  mean  452.8 ps (FF)      u_slice0 .. u_slice3  458.7 to 464.8 ps
+
+The delay buffers that balance registers and slices were first added by a
+count estimated from 22 ps a buffer, which missed by 57 ps on the next
+floorplan. They now go in one at a time, each followed by a fresh measure.
+
+Budget reference register
+-------------------------
+
+``at_mean_arrival`` picks the register nearest the mean clock arrival when
+the SDC is read. The global route, route report and ECO steps read the SDC
+before any parasitics, so their reference register was chosen on arrivals
+without wires, 824 ps against a true mean of 753 ps at SS, and every port
+budget was 71 ps too tight there. Each step now estimates or reads
+parasitics before it reads the SDC.
+
+Merge macros (P10, P11)
+-----------------------
+
+With the channels fixed, global route took 62 minutes and ended with no
+overflow but -1,613 ps of setup, because it had detoured nets by hundreds
+of microns around the merge macros (``wdata_q[8]/QN`` drove 115 fF with a
+1,370 ps slew). Both merge macros face their 1,050 pins into the channel
+between them, which was 30 um wide, and the strip above them held the
+256-bit host register in 8.1 um of rows. The channel went to 60 um and the
+rows above and below the macros to 16.2 um, which made the die 255.7 um
+tall (aspect 2.36). Global route (P10) then took 25 minutes, and setup was
+-431 ps, on paths from the merge's reset flop through nets that placement
+had left with slews of 900 ps, since the top's global route step did not
+repair.
+
+Detailed routing of that database (P11, gate overridden) stopped in 2.5
+minutes::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net
+    u_span_calc.u_context_b.macro_rdata\[13\] in worker of routeBox ...
+
+The context and merge macros stood on row edges whose M4 pins missed the
+M4 tracks, the fault that the slice's banks had shown in P4. The top's
+floorplan now moves each macro row to the next row edge that puts its pins
+on tracks, and the top's global route step repairs slew, setup and hold.
