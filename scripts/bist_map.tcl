@@ -9,23 +9,53 @@ set out [open $::env(MAP) w]
 set max_depth 8
 set failures 0
 
+# The cells that drive an instance's inputs. Buffers and inverters, which
+# repair adds along long nets, are passed through and do not count as a
+# level of the trace.
 proc drivers_of {inst} {
   set result {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lappend result [$driver getInst]
+  set pending [list $inst]
+  set passed 0
+  while {[llength $pending] && $passed < 256} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set driver_inst [$driver getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$driver_inst getMaster] getName]]} {
+          lappend pending $driver_inst
+          incr passed
+        } else {
+          lappend result $driver_inst
+        }
       }
     }
   }
   return $result
+}
+
+proc drivers_of_pin {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [drivers_of $inst]
+    }
+    return [list $inst]
+  }
+  return {}
 }
 
 # MACROS
@@ -35,13 +65,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {![string match fakeram* $master]} {
     continue
   }
-  set enable [$inst findITerm ce_in]
-  set frontier {}
-  foreach driver [[$enable getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      lappend frontier [$driver getInst]
-    }
-  }
+  set frontier [drivers_of_pin [$inst findITerm ce_in]]
   set controllers {}
   set seen [dict create]
   for {set depth 0} {$depth < $max_depth && [llength $frontier] > 0} {incr depth} {

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     put $out macro [$inst getBBox]
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   } elseif {[$inst isPlaced]} {
     set name [$inst getName]
