@@ -6,7 +6,9 @@ machine, at SS (0.63 V, 100 C) with the func constraints. Placement timing
 uses placement parasitics and ideal clocks, and global-route timing the
 router's estimated parasitics with propagated clocks. Hold is given at SS
 and FF after repair. Area is the placed standard-cell area without taps and
-macros.
+macros. Sign-off rows give the command's own figures with extracted
+parasitics; their slack rests on the fakeram macros' typical-only views
+and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +86,67 @@ macros.
      - not routed
      - not reported
 
+   * - P7
+     - 9e89f2f
+     - prx_slice
+     - whole sign-off of P5: FAIL (structure, slack, clocks, electrical, record)
+     - -3.4 (sign-off)
+     - -3.4
+     - SS -43.4, FF -28.5 (shift)
+     - 0
+     - pass (40 windows)
+     - 3,873
+   * - P8
+     - 1f8751b
+     - prx_slice
+     - ECO, filled, GDS, views; whole sign-off: FAIL on slew only
+     - +2.3 (sign-off)
+     - 0
+     - +0.4 (sign-off, all modes)
+     - 0
+     - pass (40 windows)
+     - 3,901
+   * - P9
+     - before 1f8751b
+     - prx_top
+     - global route (62 min), planned trunk, channels blocked
+     - -1613.4
+     - -409,974
+     - SS -11.9, FF -40.8
+     - 0
+     - not routed
+     - not reported
+   * - P10
+     - before 1f8751b
+     - prx_top
+     - global route (25 min), 60 um merge channel, no repair
+     - -430.8
+     - -45,939
+     - SS -111.0, FF -153.2
+     - 0
+     - not routed
+     - not reported
+   * - P11
+     - before 63cd202
+     - prx_top
+     - detailed route of P10, stopped (DRT-0255 at context macro pins)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - stopped
+     - not reported
+   * - P12
+     - 63cd202
+     - prx_top
+     - global route with repair; detailed route not finished
+     - -15.8
+     - -79.4
+     - SS +31.0, FF -1.3
+     - 0
+     - not finished
+     - not reported
+
 Records:
 
 * ``trial_synthesis.rst``: cell counts and the choice of 32 tracker entries.
@@ -96,3 +159,7 @@ Records:
   top's global route (P6).
 * ``mutants.rst``: the mutant draws at both levels.
 * ``netlist_checks.rst``: four-state reset, scan flush and BIST map.
+* ``slice_signoff.rst``: the slice's first whole sign-off (P7) and its ECO
+  stage (P8).
+* ``top_route.rst``: the top's trunk, channels, merge macros and routing
+  (P9 to P12).

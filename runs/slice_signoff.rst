@@ -66,6 +66,56 @@ itself reported::
     Found 1 endpoints with setup violations.        -3.398 ps -> +3.265 ps
     Found 298 endpoints with hold violations.       -40.3 ps -> +10.0 ps, 269 buffers
 
-The finished slice that the top reads is still the one of run P5. The ECO
-database is not yet finished, filled and signed off, so the misses above
-stay in ``signoff/pending`` with the figures of this run.
+Result (P8)
+-----------
+
+The second version routed in 48 minutes to no marker (7,879 after the
+router's first pass, 0 after its fourth). From ``reports/eco.txt``::
+
+    setup wns SS (ps)                  -3.4        3.3
+    hold wns FF (ps)                    3.3       10.0
+    port registers               349, worst 24.1 ps from the mean 295.7 ps (SS)
+    clock delay cells            73
+    hold cells                   269
+    rerouted nets                5815
+
+The slice was then filled, streamed and its views written from this
+database, and the whole sign-off ran again (``--record``, so that
+``runs/signoff.csv`` holds its figures)::
+
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/SS: 34 pins over; worst u_tracker.descriptor[1181]$_DFF_P_/SE 0.326 ns (at most 0.32)
+            fail slew/func/FF: 23 pins over; worst _27423_/A2 0.3306 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P7 (routed)
+     - P8 (ECO)
+   * - setup, every mode, SS
+     - -3.4 ps
+     - +2.3 ps
+   * - hold, every mode and corner
+     - -43.4 ps (shift, SS)
+     - +0.4 ps
+   * - port registers from the mean, SS
+     - 57.7 ps (limit 41.7)
+     - passes
+   * - slew over Liberty's limit
+     - 13 pins at FF
+     - 34 at SS, 23 at FF
+   * - unread inputs
+     - 12 not listed
+     - listed, passes
+   * - power, workload
+     - 59.0 mW
+     - 59.0 mW
+
+The new slew misses are on ``scan_en``'s SE pins, which the ECO's hold
+buffers slowed after its slew repair had run. The ECO stage now repairs
+slew a second time after hold. That version has not run yet, so the slew
+miss stays in ``signoff/pending``. The hold margin of +0.4 ps leaves
+nothing for flat timing, where hold inside a block reads a few ps worse
+than alone, and flat timing has not run, because the top has no routed
+netlist yet.

@@ -66,3 +66,34 @@ The context and merge macros stood on row edges whose M4 pins missed the
 M4 tracks, the fault that the slice's banks had shown in P4. The top's
 floorplan now moves each macro row to the next row edge that puts its pins
 on tracks, and the top's global route step repairs slew, setup and hold.
+
+Macros on tracks, repair at global route (P12)
+----------------------------------------------
+
+With the macro pins on tracks, delay buffers added one at a time and the
+top's global route step repairing after the first route, the clock tree
+and global route gave::
+
+    trunk 407.9 um, 7 buffers, split at 310.9 140.0 um
+    registers  mean  743.8 ps (SS)      u_slice0 .. u_slice3  734.1 to 746.9 ps
+    registers  mean  446.1 ps (FF)      u_slice0 .. u_slice3  453.3 to 462.0 ps
+    hold repair cells        5340
+
+    func constraints, global route parasitics, propagated clocks
+                                 routed   repaired
+    setup wns SS (ps)            -412.4      -15.8
+    setup tns SS (ps)          -26882.5      -79.4
+    hold wns FF (ps)               -6.1       -1.3
+    overflow                          0          0
+    repair cells             584
+
+The incremental route after repair did not stop with GRT-0229 as in P6.
+The run's flow used 0 ps for the scan ports outside shift. Early sign-off
+refuses a budget of 0, and the scan paths into slice 3 had 91 ps of slack
+there, so the committed constraints give them 50 ps.
+
+Detailed routing of P12 started at 18:14 and its first pass alone took
+more than 50 minutes (14,472 markers at 20% of it, 4,710 at 80%), so the
+top had no routed database, GDS or whole sign-off run when this record was
+written. The 5,340 hold buffers, most of them on the sector buses into the
+merge, and the pin edges of the merge macros make up most of that work.

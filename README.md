@@ -9,60 +9,69 @@ contiguous AXI4-Stream burst. It is built in ASAP7 at 1.2 GHz, as four
 copies of the hardened slice `prx_slice` under the top `prx_top`, with 36
 SRAM macros, memory BIST and full scan.
 
-![prx_top after placement](runs/prx_top_small.png)
+![prx_slice as routed](runs/prx_slice_final.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size. Clock tree, routing, GDS and the whole sign-off run are the next
-work.
+The design is **not signed off**. The slice is routed, repaired by its ECO
+stage, filled and streamed, and its whole sign-off run fails on slew alone
+(34 pins at 326 ps against 320 ps). The top is placed, its clock tree follows the plan's trunk and is balanced against the slices at SS and FF, and it is globally routed with repair to -15.8 ps of setup and -1.3 ps of hold at FF (run P12). Its detailed routing, GDS and whole sign-off run, and flat timing across the levels, are not done yet.
+
+The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
-Figures come from commit `16adbff` unless the row says otherwise. Bench
-figures are from the self-checking testbench on RTL (`make ci`, run named in
-brackets). Placement timing is at SS with placement parasitics and ideal
-clocks, so it is an estimate until the routed run.
+Each row names the run that gave its figure (`runs/runs.rst`). Bench
+figures come from the self-checking testbench on RTL. Figures that rest on
+the fakeram macros' typical-only timing views are estimates, and so is
+power, which uses the macro figures that the specification gives.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, four slices busy | 129.0 cycles a sector | 129.00 | bench (`workload`) |
 | Single-sector reads, 600-cycle latency | 129.0 cycles a sector | 129.00 | bench (`single600`) |
 | March C- over all 36 macros | under 20,000 cycles | 2,577, all pass | bench (`bist`) |
-| Slice cells | estimate 24,000, ceiling 72,000 | 17,656 | synthesis, run P1 |
-| Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,085 | synthesis, run P3 |
-| Setup at 833.3 ps, slice | WNS 0 (placement: -42 ps) | +33.7 ps placed | run P1 (`11e7fd9`) |
-| Setup at 833.3 ps, top | WNS 0 (placement: -42 ps) | -3.2 ps placed | run P3 |
-| Hold at SS and FF | 0 ps | not run | |
-| SLVT share | at most 35% | 0.0% slice, 0.1% top | runs P1, P3 |
-| Slice utilization at start | 53% | 52.99% | run P1 |
-| Slice aspect | at most 1.3:1 | 1.005 | run P1 |
-| Top aspect | at most 3:1 | 2.51 (602 x 239 um) | run P3 |
-| Channels between slices | at most 12 um | 10.15 to 10.37 um | run P3 |
-| PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | run P3 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975, all 40 flushed | runs P1, P3, netlist simulation |
-| Four-state reset | no control output unknown | all known and idle | netlist simulation (`62321bb`) |
-| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, slice and control passing | `signoff --only mutants` (`26946d0`) |
-| Static IR drop | slice 1%, top 2% | not run | |
-| Port budgets, skew, slew | as locked | early sign-off passes both levels | `signoff --early` |
-| DRC, LVS, antennas | clean | not run | |
+| Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized, 23,474 routed | P1, P8 |
+| Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,075 synthesized | P12 |
+| Slice setup at 833.3 ps, SS | 0 ps | +2.3 ps (estimate) | sign-off, P8 |
+| Slice hold, SS and FF, every mode | 0 ps | +0.4 ps (estimate) | sign-off, P8 |
+| Slice slew | Liberty's 320 ps | 34 pins at 326 ps (scan_en) | sign-off, P8 |
+| Slice port registers from the mean | 41.7 ps | within 24 ps | sign-off, P8 |
+| Top setup at 833.3 ps, SS | 0 ps | -15.8 ps at global route (estimate) | P12 |
+| Top hold at FF | 0 ps | -1.3 ps at global route (estimate) | P12 |
+| Slices' clock against the top's registers | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
+| Top routing, DRC, LVS, IR drop, power | clean, 2% drop | not run (detailed route unfinished) | |
 | Flat timing across levels | 0 ps | not run | |
+| SLVT share | at most 35% | 0.0% slice, 0.0% top (placed) | P8, P12 |
+| Slice utilization at start | 53% | 52.99% | P1 |
+| Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
+| Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
+| Channels between slices | at most 12 um | 10.15 to 10.37 um | P12 |
+| PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | P12 |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | P8, P12, netlist simulation |
+| Four-state reset | no control output unknown | all known (placed netlists) | netlist simulation |
+| BIST map | every macro on a controller | 36 of 36 (placed netlists) | `scripts/bist_map.tcl` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
+| Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
+| Slice static IR drop | 1% | pass (estimate) | sign-off, P8 |
+| Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P8 |
+| Slice power, workload | | 59.0 mW (estimate) | sign-off, P8 |
 
 ## What is closed and what is open
 
-Closed in this state: the specification (`doc/interface.rst`,
-`doc/plan.rst`), the design review table, both Murphi models, the full RTL,
-the testbench with eleven runs that all pass, early sign-off of the
-constraints at both levels, and placement of both levels on designed
-floorplans within 5% of the period.
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
+design review table, both Murphi models, the RTL (frozen), the testbench
+with eleven runs, the slice through routing, ECO, GDS and views, and every
+sign-off check of the slice but slew.
 
-Also run on the placed netlists: the four-state reset check, the scan
-flush through all 40 chains and the BIST map (`runs/netlist_checks.rst`).
+Open, each with its figure in `signoff/pending`: the top's detailed route, GDS and whole sign-off; flat timing and cross-level skew on final netlists; the top's IR drop with its bump sources; the scan shift and four-state runs on final netlists (they ran on placed ones); the slice's slew (34 pins). The mutant survivors are listed in `runs/mutants.rst`.
 
-Open: routing and GDS of both levels (the scripts exist and the slice's tree
-and global route are built, see `runs/`), views from the routed slice, the
-whole `signoff run` at both levels, flat timing and static IR drop.
-`signoff/pending` lists the misses that are known. The mutant survivors are
-listed in `runs/mutants.rst`.
+## RTL freeze
+
+The RTL is frozen. A change to `rtl/` now needs a reason from a report, a
+review finding or a failing test, named in its commit. The outlines are
+fixed with it and stand as goals in `signoff/prx_slice.toml` and
+`signoff/prx_top.toml`: the slice is 132.192 x 131.490 um (53% utilization
+of its synthesized cells with scan and its eight banks), the top 602.208 x
+255.690 um (plan, section "RTL freeze and outlines").
 
 ## Layout of the repository
 
@@ -83,21 +92,37 @@ listed in `runs/mutants.rst`.
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the machine's
-sign-off command, which judges every check), Yosys with `read_slang`,
-OpenROAD, Verilator and KLayout's Python module, plus the ASAP7 platform
-under `$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur`.
+sign-off command, which judges every check and is the only sign-off),
+Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
+Verilog and KLayout's Python module, plus the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur`.
 
 The test command is
 
     make ci
 
-which runs sign-off's lock, design, bench and mutant checks at both levels,
-the flow of both levels through placement with the own stage, floorplan and
-scan checks and the failing cases of those checks, early sign-off of both
-placed levels, the netlist simulation and the BIST map. For this the top
-reads views of the placed slice. `.ci/run` calls it. `make check-netlist-cases`
-shows the netlist checks failing on their bad cases, and `make model` runs
-the protocol models. `make place-top` builds both levels
-from a clean checkout, the slice routed first so that the top reads its
-routed views. `make place-top SLICE_VIEWS_FROM=placed` stops the slice at
-placement. Outputs go to `build/`.
+which runs sign-off's lock, design, bench, coverage and mutant checks at
+both levels, the flow of both levels through placement with the own stage,
+floorplan and scan checks and the failing cases of those checks, early
+sign-off of both placed levels, the netlist simulation and the BIST map.
+For this the top reads views of the placed slice. `.ci/run` calls it.
+
+`make signoff` builds both levels from a clean checkout to GDS (the slice
+through its ECO stage, as `ECO_LEVELS` names it), then runs `signoff run`
+on the slice and on the top, the flat timing script in every mode at SS
+and FF (`make flat-timing`), and the own checks on the final databases:
+floorplan, scan and SLVT targets, the BIST map, the four-state reset and
+the scan shift through all 40 chains (`make final-checks`). It also checks
+that `signoff/prx_top.sources.toml`, the M9 bump array that `make
+bump-sources` writes from the top's grid, is current. It takes hours.
+`make check-netlist-cases` and `make check-flat-cases` show those checks
+failing on their bad cases, and `make model` runs the protocol models.
+Outputs go to `build/`.
+
+The project's own scripts cover what `signoff` does not measure: flat
+timing across the levels with each slice's SPEF on its instance, and the
+slices' clock arrival against the top's registers (`scripts/flat_timing.tcl`),
+the floorplan, scan and SLVT targets (`scripts/check_floorplan.tcl`), the
+netlist simulations (`scripts/netlist_sim.sh`) and the BIST map
+(`scripts/bist_map.tcl`). The SDC sets no clock-path slew limit, so clock
+slew is left to `signoff`'s own clock check.
