@@ -11,6 +11,9 @@ Clock
 * ``clk`` runs at 1.2 GHz and enters at the southwest corner of the block,
   just north of the 30 x 30 um PLL keep-out. ``test_clk`` (100 MHz) enters
   beside it and is selected by ``test_mode``.
+* Inside the block the clock runs from the southwest corner north along
+  the west edge and east along the north strip to a split above slices 1
+  and 2, about 410 um, before it reaches any register or slice.
 * Port budgets count from the mean clock arrival at the port registers.
   The neighbours' clock edge must lie within 30 ps of that arrival at every
   corner, so the chip's clock tree must be balanced to the block's
@@ -40,7 +43,8 @@ decoder       330 ps in and out  pins on the south edge under each slice
 request       375 ps in and out  north edge, east half
 host          415 ps in and out  north edge, centre
 command       375 ps in and out  east edge
-scan          2 ns in shift      north edge, west half
+scan          2 ns in shift,     north edge, west half
+              50 ps otherwise
 ============  =================  ===========================================
 
 Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R`` and every
@@ -52,7 +56,11 @@ Power
 
 The block is fed from a flip-chip bump array on M9 at a pitch of 50 um,
 VDD and VSS alternating. M8 and M9 carry power only, and only they may
-cross the PLL keep-out.
+cross the PLL keep-out. The drop analysis assumes 12 by 5 bumps centred on
+the die, each feeding the M9 straps of its net under a 16 um pad; the
+points are in ``signoff/prx_top.sources.toml``, which
+``scripts/bump_sources.tcl`` writes from the top's grid. A different bump
+map needs that file written again.
 
 Test
 ----
