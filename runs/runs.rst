@@ -139,13 +139,23 @@ and is an estimate.
    * - P12
      - 63cd202
      - prx_top
-     - global route with repair; detailed route not finished
+     - global route with repair
      - -15.8
      - -79.4
      - SS +31.0, FF -1.3
      - 0
-     - not finished
+     - not routed
      - not reported
+   * - P13
+     - 63cd202
+     - prx_top
+     - routed (78 min), filled, GDS
+     - -66.8 (extracted)
+     - -5,492
+     - SS +16.4, FF -11.8
+     - 0
+     - 0 router markers
+     - 5,547
 
 Records:
 
@@ -162,4 +172,4 @@ Records:
 * ``slice_signoff.rst``: the slice's first whole sign-off (P7) and its ECO
   stage (P8).
 * ``top_route.rst``: the top's trunk, channels, merge macros and routing
-  (P9 to P12).
+  (P9 to P13).

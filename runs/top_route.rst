@@ -1,4 +1,4 @@
-Top clock tree and routing (P9 to P12)
+Top clock tree and routing (P9 to P13)
 ======================================
 
 Run P6 had left the top at global route with -1,140 ps of setup and
@@ -67,8 +67,8 @@ M4 tracks, the fault that the slice's banks had shown in P4. The top's
 floorplan now moves each macro row to the next row edge that puts its pins
 on tracks, and the top's global route step repairs slew, setup and hold.
 
-Macros on tracks, repair at global route (P12)
-----------------------------------------------
+Macros on tracks, repair at global route (P12, P13)
+---------------------------------------------------
 
 With the macro pins on tracks, delay buffers added one at a time and the
 top's global route step repairing after the first route, the clock tree
@@ -92,8 +92,19 @@ The run's flow used 0 ps for the scan ports outside shift. Early sign-off
 refuses a budget of 0, and the scan paths into slice 3 had 91 ps of slack
 there, so the committed constraints give them 50 ps.
 
-Detailed routing of P12 started at 18:14 and its first pass alone took
-more than 50 minutes (14,472 markers at 20% of it, 4,710 at 80%), so the
-top had no routed database, GDS or whole sign-off run when this record was
-written. The 5,340 hold buffers, most of them on the sector buses into the
-merge, and the pin edges of the merge macros make up most of that work.
+Detailed routing of P12 (run P13) took 78 minutes. Its first pass alone took about
+40 (14,530 markers), and the markers fell to 2,300, 1,324, 94, 16, 8, 2
+and 0. From the route report, with extracted parasitics::
+
+    router markers      0
+    antenna violations  0 nets
+    unrouted nets       0
+    setup wns SS            -66.8 ps
+    setup tns SS            -5491.7 ps
+    hold wns SS             16.4 ps
+    hold wns FF             -11.8 ps
+
+Setup lost 51 ps from global route to extraction, and hold at FF 10 ps.
+The top was then filled (34,977 cells, 54.1% utilization, both supply
+nets connected) and streamed with the slice's GDS. The top's ECO stage
+has not run on it.

@@ -32,8 +32,15 @@ for file in $kit/asap7sc7p5t_*_RVT_*.v; do
   done
 done
 
+# PHYSICAL CELLS
+# Fill and tap cells of a finished netlist have no function and no pins.
+# The kit's empty modules cover the RVT ones, and the others get their own.
+grep -ohE '^\s*(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*' $out/prx_slice.v $out/prx_top.v | tr -d ' \t' \
+  | sort -u | grep -v -x -F -f <(grep -oE 'module [A-Za-z0-9_]+' $kit/empty.v | cut -d' ' -f2) \
+  | awk '{print "module " $1 " ();\nendmodule"}' > $out/physical_cells.v || true
+
 iverilog -g2012 -o $out/sim -s prx_netlist_tb -DFUNCTIONAL \
-  $out/asap7sc7p5t_*.v $kit/empty.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv \
+  $out/asap7sc7p5t_*.v $out/physical_cells.v $kit/empty.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv \
   $out/prx_slice.v $out/prx_top.v tests/netlist/prx_netlist_tb.sv > $out/iverilog.log 2>&1 \
   || { tail -20 $out/iverilog.log; exit 1; }
 vvp -n $out/sim > $out/sim.log 2>&1 || true

@@ -12,8 +12,11 @@ SRAM macros, memory BIST and full scan.
 ![prx_slice as routed](runs/prx_slice_final.png)
 
 The design is **not signed off**. The slice is routed, repaired by its ECO
-stage, filled and streamed, and its whole sign-off run fails on slew alone
-(34 pins at 326 ps against 320 ps). The top is placed, its clock tree follows the plan's trunk and is balanced against the slices at SS and FF, and it is globally routed with repair to -15.8 ps of setup and -1.3 ps of hold at FF (run P12). Its detailed routing, GDS and whole sign-off run, and flat timing across the levels, are not done yet.
+stage, filled and streamed, and its whole sign-off run gives SIGNOFF OPEN:
+every check passes but slew (34 pins at 326 ps against 320 ps), which
+stands in `signoff/pending`. The top is routed with no router marker,
+filled and streamed with the slices (run P13), at -66.8 ps of setup and
+-11.8 ps of hold at FF with extracted parasitics. TOP_SIGNOFF
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -35,11 +38,11 @@ power, which uses the macro figures that the specification gives.
 | Slice hold, SS and FF, every mode | 0 ps | +0.4 ps (estimate) | sign-off, P8 |
 | Slice slew | Liberty's 320 ps | 34 pins at 326 ps (scan_en) | sign-off, P8 |
 | Slice port registers from the mean | 41.7 ps | within 24 ps | sign-off, P8 |
-| Top setup at 833.3 ps, SS | 0 ps | -15.8 ps at global route (estimate) | P12 |
-| Top hold at FF | 0 ps | -1.3 ps at global route (estimate) | P12 |
+| Top setup at 833.3 ps, SS | 0 ps | -66.8 ps extracted (estimate) | P13 route report |
+| Top hold at SS and FF | 0 ps | +16.4 ps SS, -11.8 ps FF (estimate) | P13 route report |
+| Top routing | no marker, no open | 0 markers, 0 unrouted, 0 antennas | P13 |
 | Slices' clock against the top's registers | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
-| Top routing, DRC, LVS, IR drop, power | clean, 2% drop | not run (detailed route unfinished) | |
-| Flat timing across levels | 0 ps | not run | |
+TOP_ROWS
 | SLVT share | at most 35% | 0.0% slice, 0.0% top (placed) | P8, P12 |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
@@ -59,8 +62,8 @@ power, which uses the macro figures that the specification gives.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 design review table, both Murphi models, the RTL (frozen), the testbench
-with eleven runs, the slice through routing, ECO, GDS and views, and every
-sign-off check of the slice but slew.
+with eleven runs, the slice through routing, ECO, GDS and views, every
+sign-off check of the slice but slew, and the top through routing and GDS.
 
 Open, each with its figure in `signoff/pending`: the top's detailed route, GDS and whole sign-off; flat timing and cross-level skew on final netlists; the top's IR drop with its bump sources; the scan shift and four-state runs on final netlists (they ran on placed ones); the slice's slew (34 pins). The mutant survivors are listed in `runs/mutants.rst`.
 
