@@ -51,6 +51,40 @@ def main():
         print(f"reading {path}")
         layout.read(path, merge)
 
+    # BLOCK PLACEMENT
+    # The DEF reader places a mirrored hardened block as if its cell were
+    # empty, so its outline lands one width west of its DEF location. Each
+    # block instance is moved so that its outline starts at the DEF's
+    # placement point again.
+    placements = {}
+    with open(args.def_file) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.search(r"-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    placements[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    units = 1000.0
+    points = {(x, y) for master, x, y in placements.values()}
+    for inst in top.each_inst():
+        child = layout.cell(inst.cell_index)
+        if child.is_empty() or not child.name.startswith("prx_"):
+            continue
+        disp = inst.dcplx_trans.disp
+        point = (round(disp.x * units), round(disp.y * units))
+        if point not in points:
+            print(f"ERROR: block {child.name} at {disp.x:.3f} {disp.y:.3f} um has no DEF placement there")
+            return 1
+        box = inst.dbbox()
+        shift = db.DVector(point[0] / units - box.left, point[1] / units - box.bottom)
+        if shift.length() > 0.0005:
+            print(f"block {child.name} at {disp.x:.3f} {disp.y:.3f} um moved by {shift.x:.3f} um to its DEF outline")
+            inst.dcplx_trans = db.DCplxTrans(shift) * inst.dcplx_trans
+
     output = db.Layout()
     output.dbu = layout.dbu
     output_top = output.create_cell(args.design)

@@ -108,3 +108,45 @@ Setup lost 51 ps from global route to extraction, and hold at FF 10 ps.
 The top was then filled (34,977 cells, 54.1% utilization, both supply
 nets connected) and streamed with the slice's GDS. The top's ECO stage
 has not run on it.
+
+First whole sign-off of the top (P13)
+-------------------------------------
+
+``signoff run signoff/prx_top.toml`` started on the finished top right
+after the slice's own run had given SIGNOFF OPEN. Among the checks that
+had finished when this record was written, lock, size, design, bench,
+coverage, gatesim, mutants, equiv, placement, grid and crossings passed,
+and these failed::
+
+    fail constant_output: 18 constant outputs not listed under [[allow]]
+    fail outputs: 6 of 376 outputs differ from the RTL: cmd_data[43], cmd_data[44] ...
+    fail registers: 446 of 7926 registers' next states differ from the RTL
+    fail gds/cells: 4 cells differ between the GDS and the database:
+         u_slice2 (prx_slice) is not at its place in the GDS ...
+    fail rule/ACTIVE.S.2A: 2540 of 'Min. horizontal spacing between ACTIVE ...'
+
+The GDS fault is the stream script's. KLayout's DEF reader placed the two
+mirrored slices as if their cell were empty, so each outline began one
+slice width west of its DEF place and overlapped its neighbour, which is
+also where the drc markers lie. ``flow/stream_gds.py`` now moves every
+hardened block back to its DEF outline and prints the move; the top's GDS
+then has slices 2 and 3 at 316.008 and 458.568 um, as the database does.
+The lvs and drc checks have not run on that GDS yet. The RTL comparison
+fails while equiv against the synthesized netlist and gatesim on both
+netlists pass; its points have not been read yet.
+
+The flat timing script ran in every mode at SS and FF on the final
+netlists with each slice's SPEF on its instance (about two minutes a
+run)::
+
+    flat_timing func SS: setup wns -91.9 ps, hold wns -1.7 ps
+    flat_timing func FF: hold wns -18.2 ps
+    flat_timing shift FF: hold wns -20.1 ps
+    u_slice0 .. u_slice3 registers against the top's own mean (SS):
+         +33.9, +6.2, +5.6, +46.9 ps (limit 30 ps)
+
+The slices 0 and 3, at the ends of the longest branches, lost their
+balance between the placement estimate that the tree was built on
+(within 10 ps) and the extracted wires. The four-state reset and the scan
+shift through all 40 chains pass on both final netlists, and the BIST map
+of both final netlists finds all 36 macros.

@@ -16,7 +16,12 @@ stage, filled and streamed, and its whole sign-off run gives SIGNOFF OPEN:
 every check passes but slew (34 pins at 326 ps against 320 ps), which
 stands in `signoff/pending`. The top is routed with no router marker,
 filled and streamed with the slices (run P13), at -66.8 ps of setup and
--11.8 ps of hold at FF with extracted parasitics. TOP_SIGNOFF
+-11.8 ps of hold at FF with extracted parasitics. Its first whole sign-off run and flat timing across
+the levels have run in part: lvs and drc fail because the GDS stream put
+the two mirrored slices one width west of their place (fixed in the
+stream script since, not yet run again), flat setup is -91.9 ps and flat
+hold -18.2 ps at FF, and slices 0 and 3 are clocked 34 and 47 ps after the
+top's registers at SS. `signoff/pending` lists every known miss.
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -41,17 +46,19 @@ power, which uses the macro figures that the specification gives.
 | Top setup at 833.3 ps, SS | 0 ps | -66.8 ps extracted (estimate) | P13 route report |
 | Top hold at SS and FF | 0 ps | +16.4 ps SS, -11.8 ps FF (estimate) | P13 route report |
 | Top routing | no marker, no open | 0 markers, 0 unrouted, 0 antennas | P13 |
-| Slices' clock against the top's registers | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
-TOP_ROWS
+| Slices' clock against the top's registers, tree | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
+| Flat timing across levels, every mode | 0 ps | setup -91.9 ps SS, hold -18.2 ps FF (estimate) | flat timing, P13 |
+| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | 6 to 47 ps at SS, 3 to 37 ps at FF | flat timing, P13 |
+| Top LVS, DRC | clean | fail: mirrored slices misplaced in the GDS | sign-off, P13 |
+| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P8 and P13 |
 | SLVT share | at most 35% | 0.0% slice, 0.0% top (placed) | P8, P12 |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
 | Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
 | Channels between slices | at most 12 um | 10.15 to 10.37 um | P12 |
 | PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | P12 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | P8, P12, netlist simulation |
-| Four-state reset | no control output unknown | all known (placed netlists) | netlist simulation |
-| BIST map | every macro on a controller | 36 of 36 (placed netlists) | `scripts/bist_map.tcl` |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | P8, P13, netlist simulation |
+| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P8 and P13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
 | Slice static IR drop | 1% | pass (estimate) | sign-off, P8 |
@@ -65,7 +72,12 @@ design review table, both Murphi models, the RTL (frozen), the testbench
 with eleven runs, the slice through routing, ECO, GDS and views, every
 sign-off check of the slice but slew, and the top through routing and GDS.
 
-Open, each with its figure in `signoff/pending`: the top's detailed route, GDS and whole sign-off; flat timing and cross-level skew on final netlists; the top's IR drop with its bump sources; the scan shift and four-state runs on final netlists (they ran on placed ones); the slice's slew (34 pins). The mutant survivors are listed in `runs/mutants.rst`.
+Open, each with its figure in `signoff/pending`: the top's whole sign-off
+(LVS and DRC on a corrected GDS, the RTL comparison, constant outputs, and
+what its first run had not reached when this state was recorded), flat
+setup and hold, the slices' clock offset at the top, the top's IR drop
+with its bump sources, and the slice's slew (34 pins). The mutant
+survivors are listed in `runs/mutants.rst`.
 
 ## RTL freeze
 
