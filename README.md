@@ -51,7 +51,7 @@ power, which uses the macro figures that the specification gives.
 | Slices' clock against the top's registers, flat | within 30 ps (integration rule) | 6 to 47 ps at SS, 3 to 37 ps at FF | flat timing, P13 |
 | Top LVS, DRC | clean | fail: mirrored slices misplaced in the GDS | sign-off, P13 |
 | Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P8 and P13 |
-| SLVT share | at most 35% | 0.0% slice, 0.0% top (placed) | P8, P12 |
+| SLVT share | at most 35% | 0.6% slice, 0.2% top (final databases) | own check, P8 and P13 |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
 | Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
