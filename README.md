@@ -75,8 +75,9 @@ sign-off check of the slice but slew, and the top through routing and GDS.
 Open, each with its figure in `signoff/pending`: the top's whole sign-off
 (LVS and DRC on a corrected GDS, the RTL comparison, constant outputs, and
 what its first run had not reached when this state was recorded), flat
-setup and hold, the slices' clock offset at the top, the top's IR drop
-with its bump sources, and the slice's slew (34 pins). The mutant
+setup and hold, the slices' clock offset at the top, the top's static IR
+drop (6.6% on VDD and 7.3% on VSS at the bump sources, limit 2%), the
+top's port-register skew (69 ps), and the slice's slew (34 pins). The mutant
 survivors are listed in `runs/mutants.rst`.
 
 ## RTL freeze
