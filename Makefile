@@ -136,8 +136,12 @@ $(BUILD)/%/5_2_route.spef: $(BUILD)/%/5_2_route.odb
 # ECO
 # The last violations of the routed level are repaired in place: clock
 # delays for early port registers, slew, setup and hold, then an
-# incremental route of the changed nets.
-$(BUILD)/%/.stamp/eco: $(VIEWS) $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.spef flow/eco.tcl flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
+# incremental route of the changed nets. A level with hardened blocks also
+# balances their clock pins again.
+eco_files_prx_slice :=
+eco_files_prx_top := flow/eco_blocks.tcl
+
+$(BUILD)/%/.stamp/eco: $(VIEWS) $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.spef flow/eco.tcl $$(eco_files_$$*) flow/%_settings.tcl constraints/%.func.sdc constraints/%_common.tcl flow/kit.tcl FORCE
 	$(stamp)
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/.stamp/eco
@@ -146,7 +150,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/.stamp/eco
 # FINISH
 # A level named in ECO_LEVELS is finished from its ECO database, any other
 # from its routed one.
-ECO_LEVELS ?= prx_slice
+ECO_LEVELS ?= prx_slice prx_top
 FINISH_FROM = $(if $(filter $*,$(ECO_LEVELS)),5_3_eco.odb,5_2_route.odb)
 
 $(BUILD)/%/.stamp/finish: $(VIEWS) $(BUILD)/%/$$(FINISH_FROM) flow/finish.tcl flow/%_settings.tcl $(COMMON) FORCE

@@ -89,6 +89,12 @@ foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [[$inst getMaster] getName]
 }
 
+# BLOCK CLOCKS
+set block_lines {}
+if {[llength $blackboxes]} {
+  source flow/eco_blocks.tcl
+}
+
 # PORT REGISTER CLOCKS
 # Registers on port paths must stand near the mean clock arrival. Early
 # ones are split off their leaf net onto a buffer of their own, one more
@@ -143,8 +149,11 @@ set clock_cells [expr {[llength [$block getInsts]] - $start_cells}]
 # REPAIR
 # Slew and capacitance first, then setup at SS, then hold at SS and FF with
 # scan_en free and held to its shift budget's minimum, so that the enable's
-# own paths are repaired too, then slew again.
-repair_design
+# own paths are repaired too, then slew again. The slew margin covers the
+# difference to sign-off's own extraction, which read 34 pins over the
+# limit where this session's SPEF read one.
+set eco_slew_margin 20                  ;# percent of the Liberty limit
+repair_design -slew_margin $eco_slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells}]
 repair_timing -setup -repair_tns 100
 set setup_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells}]
@@ -155,7 +164,7 @@ set hold_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells 
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
 # past the slew limit, so slew is repaired once more.
-repair_design
+repair_design -slew_margin $eco_slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
 set_case_analysis 0 [get_ports scan_en]
@@ -259,6 +268,9 @@ puts $file [format "slew and capacitance cells   %d" $design_cells]
 puts $file [format "setup cells                  %d" $setup_cells]
 puts $file [format "hold cells                   %d" $hold_cells]
 puts $file [format "rerouted nets                %d" [dict size $dirty]]
+foreach line $block_lines {
+  puts $file "block clock                  $line"
+}
 close $file
 puts [exec cat $build/reports/eco.txt]
 

@@ -74,6 +74,17 @@ modes = ["shift"]
 input_ns = [0.0, 0.415]
 output_ns = [0.0, 0.415]
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[62]", "cmd_data[63]"]
+reason = "a command's column is 2,304 times the codeword index, so its low eight bits are always 0, and cmd_data bits 63 and 62 are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["host_tkeep[0]", "host_tkeep[1]", "host_tkeep[2]", "host_tkeep[3]", "host_tkeep[4]", "host_tkeep[5]", "host_tkeep[6]", "host_tkeep[7]"]
+reason = "the low eight bytes of every host beat are valid, the last beat of a sector and a record included, so host_tkeep bits 7 to 0 are always 1"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
