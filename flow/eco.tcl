@@ -46,22 +46,18 @@ proc register_latencies {} {
   return $found
 }
 
-# Registers whose data comes from a functional input or goes to a
-# functional output, named by their clock pins. Scan ports are left out,
-# because scan_en holds the chains still in this mode.
+# Registers whose data comes from an input or goes to an output, named by
+# their clock pins. The scan ports count too, because sign-off times their
+# budgets in every mode, so the chains' first and last flops are port
+# registers.
 proc port_registers {latencies} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_name $port]] && [get_name $port] ne "test_mode"} {
+    if {[get_name $port] ne "test_mode"} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set names {}
   foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [get_property $path_end endpoint]

@@ -5,6 +5,7 @@ set cell_estimate 14,000
 set flop_estimate {about 5,500}
 set named_registers {u_mbist.active_q u_reset_sync.sync_q}   ;# BIST select and the synchronizer, named by the constraints and scan
 set blackboxes {prx_slice}
+set flop_memories {u_span_calc.fetch_slice}   ;# fetch pipeline, one register a stage
 
 # FLOORPLAN
 set max_aspect 3.0

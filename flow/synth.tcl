@@ -28,6 +28,15 @@ foreach name $named_registers {
 }
 
 # GENERIC SYNTHESIS
+# Memories in flop_memories become flops first, one register for each word
+# as in the RTL. synth would widen their words into one, which the rtl check
+# of sign-off cannot pair with the RTL's registers.
+if {[info exists flop_memories]} {
+  foreach memory $flop_memories {
+    memory_collect $level/$memory
+    memory_map $level/$memory
+  }
+}
 synth -flatten -top $level -noabc
 opt -purge
 
