@@ -325,6 +325,12 @@ M5 over each bank's M4 supply pins. Its supply pins are its M6 straps. The
 top gives its own cells and macros the same rails, straps and macro grids,
 adds M7 straps over the slices and an M8/M9 mesh, and is fed from a
 flip-chip bump array on M9 at a pitch of 50 um, VDD and VSS alternating.
+M7, M8 and M9 all read about 0.4 ohm a square, so the mesh is dense rather
+than thick. M8 and M9 carry 1.8 um straps every 6 um for each net (M8's
+widest strap that needs only one cut a via is 1.805 um), and the M7
+straps over the slices stand 0.544 um wide (M7's widest) every 2.7 um,
+four times as dense as over the top's own cells, since each slice draws
+about 84 mA on one rail.
 The array is centred on the die with at least 15 um from a bump to the
 edge (12 by 5 bumps on the top), and each bump feeds the M9 straps of its
 net under its 16 um pad, or the nearest one where none lies under it.

@@ -173,3 +173,6 @@ Records:
   stage (P8).
 * ``top_route.rst``: the top's trunk, channels, merge macros and routing
   (P9 to P13).
+* ``top_closure.rst``: the top's remaining checks on the corrected GDS,
+  the RTL comparison, the static drop trials and the slices' clock offset
+  (P14 to P16).
