@@ -159,7 +159,11 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells - $setup_cells}]
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
-# past the slew limit, so slew is repaired once more.
+# past the slew limit, so slew is repaired once more. The nets that the
+# repairs made have no extracted wires, and without an estimate the
+# repair reads them as bare pins (EST-0027), so every net is estimated
+# from placement first.
+estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
