@@ -94,9 +94,11 @@ if {[llength $blackboxes]} {
 # PORT REGISTER CLOCKS
 # Registers on port paths must stand near the mean clock arrival. Early
 # ones are split off their leaf net onto a buffer of their own, one more
-# buffer a round, until they lie within eco_port_skew of the mean.
+# buffer a round, until they lie within eco_port_skew of the mean. The
+# buffer is the tree's own, since a BUFx4f driving a group of port
+# registers gave 64.7 ps of clock-pin slew at TT against the kit's 60 ps.
 set eco_port_skew 20.0                  ;# ps, half the sign-off bound of 5% of the period
-set eco_clock_buffer BUFx4f_ASAP7_75t_L
+set eco_clock_buffer [lindex $clock_buffers 0]
 set latencies [register_latencies]
 set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
 set port_pins [port_registers $latencies]
