@@ -142,6 +142,34 @@ foreach name $port_pins {
     incr port_late
   }
 }
+
+# CLOCK PIN SLEW
+# A leaf net of the tree that runs far gives its last registers a slow
+# edge. The kit allows 60 ps at TT, and a slew set by the wire is nearly
+# the same at SS (69.1 ps at SS against 65.0 ps at TT on the slice's worst
+# pin), so any register clock pin over eco_clock_slew at SS is split off
+# onto a buffer at the centroid of the slow pins of its net.
+set eco_clock_slew 55.0                 ;# ps at SS
+set slow_groups {}
+foreach name [dict keys [register_latencies]] {
+  if {[get_property [sta::find_pin $name] slew_max] > $eco_clock_slew} {
+    set iterm [[sta::sta_to_db_inst [[sta::find_pin $name] instance]] findITerm CLK]
+    dict lappend slow_groups [[$iterm getNet] getName] $name
+  }
+}
+set slow_pins 0
+dict for {net pins} $slow_groups {
+  set x 0.0
+  set y 0.0
+  foreach name $pins {
+    lassign [[sta::sta_to_db_inst [[sta::find_pin $name] instance]] getLocation] inst_x inst_y
+    set x [expr {$x + double($inst_x) / $dbu_um / [llength $pins]}]
+    set y [expr {$y + double($inst_y) / $dbu_um / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell $eco_clock_buffer -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name clkslew_$slow_pins -net_name clknet_slew_$slow_pins
+  incr slow_pins [llength $pins]
+}
 set clock_cells [expr {[llength [$block getInsts]] - $start_cells}]
 
 # REPAIR
@@ -266,6 +294,7 @@ puts $file [format "%-28s %10s %10.1f" "hold wns FF, scan free (ps)" "" [lindex 
 puts $file [format "port registers               %d, worst %.1f ps from the mean %.1f ps (SS)" [llength $port_pins] $port_worst $mean]
 puts $file [format "port registers off by more than %.0f ps: %d early, %d late" $eco_port_skew $port_early $port_late]
 puts $file [format "clock delay cells            %d" $clock_cells]
+puts $file [format "clock pins over %.0f ps (SS)  %d, split off onto %d buffers" $eco_clock_slew $slow_pins [dict size $slow_groups]]
 puts $file [format "slew and capacitance cells   %d" $design_cells]
 puts $file [format "setup cells                  %d" $setup_cells]
 puts $file [format "hold cells                   %d" $hold_cells]

@@ -119,3 +119,34 @@ miss stays in ``signoff/pending``. The hold margin of +0.4 ps leaves
 nothing for flat timing, where hold inside a block reads a few ps worse
 than alone, and flat timing has not run, because the top has no routed
 netlist yet.
+
+Slice rebuilt from the committed scripts (P17, P18)
+---------------------------------------------------
+
+The P8 slice had been routed before the global-route and ECO scripts took
+their present form (parasitics estimated before the SDC is read, slew
+repaired again after hold), so it was built again from synthesis in a
+clean build folder with the scripts of commit 12bb0fb. The ECO stage now
+also counts the scan chains' first and last flops as port registers and
+repairs slew with a 20% margin. Routed, the slice read +4.2 ps of setup and
++2.8 ps of hold at FF with extracted parasitics, and its ECO report gave::
+
+    port registers               354, worst 25.6 ps from the mean 299.2 ps (SS)
+    clock delay cells            87
+    slew and capacitance cells   8
+    hold cells                   300
+    rerouted nets                6240
+
+Its whole sign-off (P17) passed every check but one::
+
+    FAIL  clocks   12 of 15 items passed
+          fail slew/func/TT: 64.739 ps (at most 60), u_ingress.fifo_entries[348]$_DFF_P_/CLK; 8 of 5647 pins over
+
+Setup was +4.0 ps and hold +1.0 ps in every mode, the data slew misses of
+P8 were gone, and power read 59.1 mW. The eight clock pins over the kit's
+60 ps at TT hang on the ECO's ``BUFx4f`` port-register buffers, which
+drive whole groups of registers split off a leaf net. The ECO now uses the
+tree's own ``BUFx12`` there, and estimates every net from placement before
+its second slew repair, since the nets that its repairs made had reached
+that repair without any parasitics (EST-0027). The ECO stage was run again
+on the same routed database (P18).
