@@ -149,4 +149,20 @@ drive whole groups of registers split off a leaf net. The ECO now uses the
 tree's own ``BUFx12`` there, and estimates every net from placement before
 its second slew repair, since the nets that its repairs made had reached
 that repair without any parasitics (EST-0027). The ECO stage was run again
-on the same routed database (P18).
+on the same routed database (P18), and its whole sign-off gave the same
+single miss::
+
+    FAIL  clocks   12 of 15 items passed
+          fail slew/func/TT: 65.032 ps (at most 60), u_ingress.fifo_entries[348]$_DFF_P_/CLK; 8 of 5647 pins over
+
+The eight pins are not on the ECO's buffers. They are the far loads of one
+leaf net of the tree behind the clock gate of FIFO entry 2
+(``clknet_4_4__leaf_u_ingress.g_entry[2].entry_clk``, a ``BUFx12`` with
+nine registers and a dummy load), where the wire sets the slew. In the
+ECO's session the worst of them read 69.1 ps at SS, nearly its TT figure,
+while every other leaf stays near 16 ps at TT. The ECO now splits each
+register clock pin over 55 ps at SS onto a buffer at the slow pins'
+centroid, which on this slice picks exactly those eight pins, ahead of its
+timing repair. P18 otherwise gave +3.4 ps of setup and +3.7 ps of hold,
+59.2 mW, and passed slew, DRC, LVS, routing and drop. The ECO ran a third
+time with that step (P19).
