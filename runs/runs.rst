@@ -156,6 +156,66 @@ and is an estimate.
      - 0
      - 0 router markers
      - 5,547
+   * - P14
+     - c6f5763
+     - prx_top
+     - P13 database, GDS streamed again; lvs, drc, structure
+     - -66.8 (extracted)
+     - -5,492
+     - SS +16.4, FF -11.8
+     - 0
+     - lvs, drc pass (318 of 1,586 windows)
+     - 5,547
+   * - P15
+     - 8f88fdf
+     - prx_top
+     - grid trials on P13, ir only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 5,547
+   * - P17
+     - 12bb0fb
+     - prx_slice
+     - rebuilt to GDS and views, whole sign-off
+     - +4.0 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - pass (40 of 196 windows)
+     - 3,952
+   * - P18
+     - eb9ec94
+     - prx_slice
+     - ECO again, whole sign-off
+     - +3.4 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - pass
+     - 3,955
+   * - P19
+     - d9ccb53
+     - prx_slice
+     - ECO again, whole sign-off, SIGNOFF PASS
+     - +2.8 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - pass (40 of 196 windows)
+     - 3,956
+   * - P20
+     - 8f88fdf
+     - prx_top
+     - rebuilt, routed (101 min), ECO running
+     - -64.8 (extracted)
+     - -4,515
+     - SS +12.4, FF -3.5
+     - 0
+     - 0 router markers
+     - not measured
 
 Records:
 
@@ -169,10 +229,10 @@ Records:
   top's global route (P6).
 * ``mutants.rst``: the mutant draws at both levels.
 * ``netlist_checks.rst``: four-state reset, scan flush and BIST map.
-* ``slice_signoff.rst``: the slice's first whole sign-off (P7) and its ECO
-  stage (P8).
+* ``slice_signoff.rst``: the slice's first whole sign-off (P7), its ECO
+  stage (P8) and its rebuild to SIGNOFF PASS (P17 to P19).
 * ``top_route.rst``: the top's trunk, channels, merge macros and routing
   (P9 to P13).
 * ``top_closure.rst``: the top's remaining checks on the corrected GDS,
   the RTL comparison, the static drop trials and the slices' clock offset
-  (P14 to P16).
+  (P14 to P16, P20).

@@ -1,4 +1,4 @@
-Top closure (P14 to P16)
+Top closure (P14 to P20)
 ========================
 
 The top's first whole sign-off (P13) left lvs, drc, structure, rtl, slack,
@@ -124,3 +124,35 @@ lack of memory and did not finish, so no routed figure came from it. The
 trial also showed that the ECO's port registers left out the scan ports,
 whose chains' first and last flops sign-off counts. ``rq_tag[1]``, the
 earliest port register of P13, heads chain 39. They are now included.
+
+Top rebuilt with the fixes (P20)
+--------------------------------
+
+The top was built again from synthesis with the scripts of commit
+8f88fdf (``flop_memories``, the dense grid, the ECO's slice clock balance)
+in a clean build folder. It reads the views of the P8 slice, which it was
+started against before the slice's rebuild (P17 to P19) had finished. The
+rebuilt slice's LEF is byte-identical to P8's, but its timing views differ,
+so the top must be built once more on them. Stage figures::
+
+    synthesis        25,135 cells, 7,796 flops
+    clock tree       registers  mean  778.4 ps (SS), u_slice0 .. u_slice3  778.7 to 785.3 ps
+    global route     setup -15.7 ps, hold FF +10.0 ps after repair, overflow 0 (34.5 min)
+    detailed route   0 markers, 0 unrouted, 0 antennas (101 min)
+    extracted        setup -64.8 ps (TNS -4,515 ps), hold SS +12.4 ps, FF -3.5 ps
+
+``signoff run --only rtl,structure,equiv,grid,ir`` on the routed database
+(a configuration of its own that points at ``5_2_route.odb``)::
+
+    PASS  rtl      7 of 7 items passed
+          note: not a full proof: 2 of 25561 compare points rest on 20000 random cycles (rec_data[94], rec_data[95])
+    PASS  structure, equiv, grid
+    PASS  ir       2 of 2 items passed (VDD 1.95%, 13.6 mV; VSS 1.81%)
+
+So the RTL comparison and the static drop are closed on the routed top,
+the drop with about 0.05 points to spare. The ECO stage on this database
+repaired 78 slew nets first (20% margin), setup to -3.0 ps and hold on
+266 endpoints by its own estimates, and its incremental detailed route was
+still in its first passes when this record was written. Neither the
+finished top nor flat timing has been judged yet, so the top's slack,
+slew, port skew, drc, lvs and routing figures still come from P13.

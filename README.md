@@ -11,17 +11,18 @@ SRAM macros, memory BIST and full scan.
 
 ![prx_slice as routed](runs/prx_slice_final.png)
 
-The design is **not signed off**. The slice is routed, repaired by its ECO
-stage, filled and streamed, and its whole sign-off run gives SIGNOFF OPEN:
-every check passes but slew (34 pins at 326 ps against 320 ps), which
-stands in `signoff/pending`. The top is routed with no router marker,
-filled and streamed with the slices (run P13), at -66.8 ps of setup and
--11.8 ps of hold at FF with extracted parasitics. Its first whole sign-off run and flat timing across
-the levels have run in part: lvs and drc fail because the GDS stream put
-the two mirrored slices one width west of their place (fixed in the
-stream script since, not yet run again), flat setup is -91.9 ps and flat
-hold -18.2 ps at FF, and slices 0 and 3 are clocked 34 and 47 ps after the
-top's registers at SS. `signoff/pending` lists every known miss.
+The design is **not signed off**. The slice is signed off at its own
+level: rebuilt from the committed scripts through its ECO stage, filled,
+streamed and given its views, its whole sign-off run gives SIGNOFF PASS
+(run P19). The top was rebuilt with the fixes of its first sign-off (P20):
+its RTL comparison, structure, equivalence, grid and static drop now pass
+on the routed database (drop 1.95% on VDD against 2%), and it routed with
+no marker at -64.8 ps of setup and -3.5 ps of hold at FF before its ECO
+stage, which had not finished when this state was recorded. The P20 top
+reads the views of the earlier P8 slice, so it must be built once more on
+the signed-off slice's views, and its whole run and flat timing have not
+run yet. `signoff/pending` lists every known miss with the run it comes
+from.
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -37,20 +38,24 @@ power, which uses the macro figures that the specification gives.
 | Sustained rate, four slices busy | 129.0 cycles a sector | 129.00 | bench (`workload`) |
 | Single-sector reads, 600-cycle latency | 129.0 cycles a sector | 129.00 | bench (`single600`) |
 | March C- over all 36 macros | under 20,000 cycles | 2,577, all pass | bench (`bist`) |
-| Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized, 23,474 routed | P1, P8 |
-| Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,075 synthesized | P12 |
-| Slice setup at 833.3 ps, SS | 0 ps | +2.3 ps (estimate) | sign-off, P8 |
-| Slice hold, SS and FF, every mode | 0 ps | +0.4 ps (estimate) | sign-off, P8 |
-| Slice slew | Liberty's 320 ps | 34 pins at 326 ps (scan_en) | sign-off, P8 |
-| Slice port registers from the mean | 41.7 ps | within 24 ps | sign-off, P8 |
-| Top setup at 833.3 ps, SS | 0 ps | -66.8 ps extracted (estimate) | P13 route report |
-| Top hold at SS and FF | 0 ps | +16.4 ps SS, -11.8 ps FF (estimate) | P13 route report |
-| Top routing | no marker, no open | 0 markers, 0 unrouted, 0 antennas | P13 |
+| Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized | P1, P19 |
+| Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,135 synthesized | P20 |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off, P19 |
+| Slice setup at 833.3 ps, SS | 0 ps | +2.8 ps (estimate) | sign-off, P19 |
+| Slice hold, SS and FF, every mode | 0 ps | +3.7 ps (estimate) | sign-off, P19 |
+| Slice slew, clock-pin slew | Liberty's 320 ps, 60 ps at TT | pass | sign-off, P19 |
+| Slice port registers from the mean | 41.7 ps | pass | sign-off, P19 |
+| Top setup at 833.3 ps, SS | 0 ps | -64.8 ps extracted before the ECO (estimate) | P20 route report |
+| Top hold at SS and FF | 0 ps | +12.4 ps SS, -3.5 ps FF before the ECO (estimate) | P20 route report |
+| Top routing | no marker, no open | 0 markers, 0 unrouted, 0 antennas | P20 route report |
+| Top RTL comparison, structure, equivalence | pass | pass on the routed database | sign-off, P20 |
+| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.95%, VSS 1.81% on the routed database (estimate) | sign-off, P20 |
+| Top port registers from the mean | 41.7 ps | 69.3 ps | sign-off, P13 |
 | Slices' clock against the top's registers, tree | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
 | Flat timing across levels, every mode | 0 ps | setup -91.9 ps SS, hold -18.2 ps FF (estimate) | flat timing, P13 |
 | Slices' clock against the top's registers, flat | within 30 ps (integration rule) | 6 to 47 ps at SS, 3 to 37 ps at FF | flat timing, P13 |
-| Top LVS, DRC | clean | fail: mirrored slices misplaced in the GDS | sign-off, P13 |
-| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P8 and P13 |
+| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P14 on the P13 top |
+| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P8 and P13 (not run on P19, P20) |
 | SLVT share | at most 35% | 0.6% slice, 0.2% top (final databases) | own check, P8 and P13 |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
@@ -61,24 +66,23 @@ power, which uses the macro figures that the specification gives.
 | BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P8 and P13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
-| Slice static IR drop | 1% | pass (estimate) | sign-off, P8 |
-| Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P8 |
-| Slice power, workload | | 59.0 mW (estimate) | sign-off, P8 |
+| Slice static IR drop | 1% | pass (estimate) | sign-off, P19 |
+| Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P19 |
+| Slice power, workload | | 59.2 mW (estimate) | sign-off, P19 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 design review table, both Murphi models, the RTL (frozen), the testbench
-with eleven runs, the slice through routing, ECO, GDS and views, every
-sign-off check of the slice but slew, and the top through routing and GDS.
+with eleven runs, and the slice, signed off at its level (P19). At the
+top, the RTL comparison, the constant outputs, LVS and DRC of the streamed
+GDS and the static drop now pass.
 
-Open, each with its figure in `signoff/pending`: the top's whole sign-off
-(LVS and DRC on a corrected GDS, the RTL comparison, constant outputs, and
-what its first run had not reached when this state was recorded), flat
-setup and hold, the slices' clock offset at the top, the top's static IR
-drop (6.6% on VDD and 7.3% on VSS at the bump sources, limit 2%), the
-top's port-register skew (69 ps), and the slice's slew (34 pins). The mutant
-survivors are listed in `runs/mutants.rst`.
+Open, each with its figure in `signoff/pending`: the top's build on the
+signed-off slice's views, its ECO, its whole sign-off run (setup, hold,
+slew and port-register skew were last judged on P13), and flat timing with
+the slices' clock offset (last run on P13). The mutant survivors are
+listed in `runs/mutants.rst`.
 
 ## RTL freeze
 
@@ -123,14 +127,17 @@ floorplan and scan checks and the failing cases of those checks, early
 sign-off of both placed levels, the netlist simulation and the BIST map.
 For this the top reads views of the placed slice. `.ci/run` calls it.
 
-`make signoff` builds both levels from a clean checkout to GDS (the slice
-through its ECO stage, as `ECO_LEVELS` names it), then runs `signoff run`
+`make signoff` builds both levels from a clean checkout to GDS (both
+through their ECO stage, as `ECO_LEVELS` names them), then runs `signoff run`
 on the slice and on the top, the flat timing script in every mode at SS
 and FF (`make flat-timing`), and the own checks on the final databases:
 floorplan, scan and SLVT targets, the BIST map, the four-state reset and
 the scan shift through all 40 chains (`make final-checks`). It also checks
 that `signoff/prx_top.sources.toml`, the M9 bump array that `make
 bump-sources` writes from the top's grid, is current. It takes hours.
+It has not yet run from a clean checkout in one go: the P19 slice and the
+P20 top were built by its make targets one level at a time in clean build
+folders, and their checks were run by hand.
 `make check-netlist-cases` and `make check-flat-cases` show those checks
 failing on their bad cases, and `make model` runs the protocol models.
 Outputs go to `build/`.
