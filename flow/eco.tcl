@@ -70,10 +70,14 @@ proc port_registers {latencies} {
       dict set names $inst/CLK 1
     }
   }
+  # A register's path starts at its output pin, so it is found by its cell.
   foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set name [get_full_name [get_property $path_end startpoint]]
-    if {[dict exists $latencies $name]} {
-      dict set names $name 1
+    set pin [get_property $path_end startpoint]
+    if {[catch {get_full_name [get_cells -of_objects $pin]} inst]} {
+      continue
+    }
+    if {[dict exists $latencies $inst/CLK]} {
+      dict set names $inst/CLK 1
     }
   }
   return [dict keys $names]
@@ -91,6 +95,67 @@ foreach inst [$block getInsts] {
 set block_lines {}
 if {[llength $blackboxes]} {
   source flow/eco_blocks.tcl
+}
+
+# BLOCK INPUT DRIVE
+# A block's timing view takes each input pin as driven by a BUFx4 beside
+# it, and it has no slew limit, so this level never sees the slow edge that
+# a long wire gives the block's first cells. Slice 0's issue pins reached
+# 614 ps at SS, where the slice's own sign-off saw 15 to 42 ps, and its
+# first buffer then took 117 ps against the 35 ps in the view. Every block
+# input over eco_block_slew gets that BUFx4 at its pin. The buffers are
+# kept out of the repairs below, which would otherwise take them out
+# again, since this level cannot see what they are for.
+#
+# The net in front of a new buffer keeps its extracted wire, but the timer
+# loses the wire's delay to the moved load and would time the buffer's
+# input as if it sat at the driver. The wire's reduced model, taken before
+# the buffer goes in, is set on the net again with the buffer as its load.
+set eco_block_slew 30.0                 ;# ps at SS
+set block_drive_cell BUFx4_ASAP7_75t_R  ;# the driver that the block's views were written with
+set block_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blackboxes} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set load [sta::find_pin $name]
+    if {[get_property $load slew_max] <= $eco_block_slew} {
+      continue
+    }
+    set wire {}
+    set driver_term [$net getFirstOutput]
+    if {$driver_term ne "NULL"} {
+      set driver [sta::find_pin [[$driver_term getInst] getName]/[[$driver_term getMTerm] getName]]
+      foreach edge {rise fall} {
+        dict set wire $edge [concat [sta::find_pi_elmore $driver $edge max] [sta::find_elmore $driver $load $edge max]]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $block_drive_cell -net [$net getName] -load_pins [list $name] \
+      -location [list [expr {double($x) / $dbu_um}] [expr {double($y) / $dbu_um}]] \
+      -buffer_name blockin_[llength $block_drivers]]
+    set buffer_input [sta::find_pin [get_full_name $buffer]/A]
+    dict for {edge model} $wire {
+      if {[llength $model] != 4} {
+        utl::error FLW 61 "no reduced wire model for the net of $name"
+      }
+      lassign $model c2 rpi c1 elmore
+      foreach side {min max} {
+        sta::set_pi_model_cmd $driver $edge $side $c2 $rpi $c1
+        sta::set_elmore_cmd $driver $buffer_input $edge $side $elmore
+      }
+    }
+    lappend block_drivers $buffer
+  }
+}
+if {[llength $block_drivers]} {
+  set_dont_touch $block_drivers
 }
 
 # PORT REGISTER CLOCKS
@@ -172,7 +237,7 @@ dict for {net pins} $slow_groups {
     -buffer_name clkslew_$slow_pins -net_name clknet_slew_$slow_pins
   incr slow_pins [llength $pins]
 }
-set clock_cells [expr {[llength [$block getInsts]] - $start_cells}]
+set clock_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers]}]
 
 # REPAIR
 # Slew and capacitance first, then setup at SS, then hold at SS and FF with
@@ -182,13 +247,19 @@ set clock_cells [expr {[llength [$block getInsts]] - $start_cells}]
 # limit where this session's SPEF read one.
 set eco_slew_margin 20                  ;# percent of the Liberty limit
 repair_design -slew_margin $eco_slew_margin
-set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells}]
-repair_timing -setup -repair_tns 100
-set setup_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells}]
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells}]
+
+# The top takes up every route after its repairs, which moved its worst
+# setup by 12 ps and its worst hold at FF by 6 to 12 ps against this
+# session's figures, so it repairs to margins beyond that.
+set eco_setup_margin [dict get {prx_slice 0 prx_top 15} $level]
+set eco_hold_margin [expr {$hold_margin + [dict get {prx_slice 0 prx_top 5} $level]}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells}]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set hold_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $design_cells - $setup_cells}]
+repair_timing -hold -hold_margin $eco_hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells - $setup_cells}]
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
 # past the slew limit, so slew is repaired once more. The nets that the
@@ -197,7 +268,7 @@ set hold_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells 
 # from placement first.
 estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin
-set design_cells [expr {[llength [$block getInsts]] - $start_cells - $clock_cells - $setup_cells - $hold_cells}]
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -307,6 +378,7 @@ puts $file [format "%-28s %10s %10.1f" "hold wns SS, scan free (ps)" "" [lindex 
 puts $file [format "%-28s %10s %10.1f" "hold wns FF, scan free (ps)" "" [lindex $shift_hold 1]]
 puts $file [format "port registers               %d, worst %.1f ps from the mean %.1f ps (SS)" [llength $port_pins] $port_worst $mean]
 puts $file [format "port registers off by more than %.0f ps: %d early, %d late" $eco_port_skew $port_early $port_late]
+puts $file [format "block input drivers          %d (pins over %.0f ps at SS)" [llength $block_drivers] $eco_block_slew]
 puts $file [format "clock delay cells            %d" $clock_cells]
 puts $file [format "clock pins over %.0f ps (SS)  %d, split off onto %d buffers" $eco_clock_slew $slow_pins [dict size $slow_groups]]
 puts $file [format "slew and capacitance cells   %d" $design_cells]
