@@ -103,9 +103,10 @@ if {[llength $blackboxes]} {
 # a long wire gives the block's first cells. Slice 0's issue pins reached
 # 614 ps at SS, where the slice's own sign-off saw 15 to 42 ps, and its
 # first buffer then took 117 ps against the 35 ps in the view. Every block
-# input over eco_block_slew gets that BUFx4 at its pin. The buffers are
-# kept out of the repairs below, which would otherwise take them out
-# again, since this level cannot see what they are for.
+# input over eco_block_slew gets that BUFx4 at its pin. The setup repair
+# below removes no buffer at such a level, since it cannot see what these
+# are for and would take them out again. A dont-touch would also stop the
+# slew repair from buffering the long net in front of them (RSZ-3006).
 #
 # The net in front of a new buffer keeps its extracted wire, but the timer
 # loses the wire's delay to the moved load and would time the buffer's
@@ -153,9 +154,6 @@ foreach inst [$block getInsts] {
     }
     lappend block_drivers $buffer
   }
-}
-if {[llength $block_drivers]} {
-  set_dont_touch $block_drivers
 }
 
 # PORT REGISTER CLOCKS
@@ -254,7 +252,11 @@ set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $b
 # session's figures, so it repairs to margins beyond that.
 set eco_setup_margin [dict get {prx_slice 0 prx_top 15} $level]
 set eco_hold_margin [expr {$hold_margin + [dict get {prx_slice 0 prx_top 5} $level]}]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+set setup_options {}
+if {[llength $block_drivers]} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
 set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells}]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
