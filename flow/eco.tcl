@@ -260,26 +260,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_o
 set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells}]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-
-# A block's timing view gives hold times at its input pins that are short
-# of the block's own timing. Slice 0's dec_valid needs 109.2 ps at FF in
-# the view, 125.6 ps in the slice's own timing and 128.5 ps in flat
-# timing (P21). The hold repair scales the blocks' hold checks by
-# eco_block_hold_scale to cover that, and the scale comes off after it.
-set eco_block_hold_scale 1.25
-set block_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $blackboxes} {
-    lappend block_cells [sta::find_instance [$inst getName]]
-  }
-}
-if {[llength $block_cells]} {
-  set_timing_derate -early -cell_check $eco_block_hold_scale $block_cells
-}
 repair_timing -hold -hold_margin $eco_hold_margin
-if {[llength $block_cells]} {
-  set_timing_derate -early -cell_check 1.0 $block_cells
-}
 set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells - $setup_cells}]
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
