@@ -24,6 +24,12 @@ read_db $build/5_2_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# The routed wires come from the SPEF. A net that the repairs below change
+# or make is estimated from placement instead, since a net without
+# parasitics reads as bare pins (EST-0027), and a net whose load moves to
+# a new buffer keeps only part of its extracted wire, without its delay.
+estimate_parasitics -placement
 read_spef -corner SS $build/5_2_route.spef
 read_spef -corner FF $build/5_2_route.spef
 set ::clock_tree_built 1
@@ -107,11 +113,6 @@ if {[llength $blackboxes]} {
 # below removes no buffer at such a level, since it cannot see what these
 # are for and would take them out again. A dont-touch would also stop the
 # slew repair from buffering the long net in front of them (RSZ-3006).
-#
-# The net in front of a new buffer keeps its extracted wire, but the timer
-# loses the wire's delay to the moved load and would time the buffer's
-# input as if it sat at the driver. The wire's reduced model, taken before
-# the buffer goes in, is set on the net again with the buffer as its load.
 set eco_block_slew 30.0                 ;# ps at SS
 set block_drive_cell BUFx4_ASAP7_75t_R  ;# the driver that the block's views were written with
 set block_drivers {}
@@ -125,33 +126,13 @@ foreach inst [$block getInsts] {
       continue
     }
     set name [$inst getName]/[[$iterm getMTerm] getName]
-    set load [sta::find_pin $name]
-    if {[get_property $load slew_max] <= $eco_block_slew} {
+    if {[get_property [sta::find_pin $name] slew_max] <= $eco_block_slew} {
       continue
-    }
-    set wire {}
-    set driver_term [$net getFirstOutput]
-    if {$driver_term ne "NULL"} {
-      set driver [sta::find_pin [[$driver_term getInst] getName]/[[$driver_term getMTerm] getName]]
-      foreach edge {rise fall} {
-        dict set wire $edge [concat [sta::find_pi_elmore $driver $edge max] [sta::find_elmore $driver $load $edge max]]
-      }
     }
     lassign [$iterm getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $block_drive_cell -net [$net getName] -load_pins [list $name] \
       -location [list [expr {double($x) / $dbu_um}] [expr {double($y) / $dbu_um}]] \
       -buffer_name blockin_[llength $block_drivers]]
-    set buffer_input [sta::find_pin [get_full_name $buffer]/A]
-    dict for {edge model} $wire {
-      if {[llength $model] != 4} {
-        utl::error FLW 61 "no reduced wire model for the net of $name"
-      }
-      lassign $model c2 rpi c1 elmore
-      foreach side {min max} {
-        sta::set_pi_model_cmd $driver $edge $side $c2 $rpi $c1
-        sta::set_elmore_cmd $driver $buffer_input $edge $side $elmore
-      }
-    }
     lappend block_drivers $buffer
   }
 }
@@ -264,11 +245,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells - $setup_cells}]
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
-# past the slew limit, so slew is repaired once more. The nets that the
-# repairs made have no extracted wires, and without an estimate the
-# repair reads them as bare pins (EST-0027), so every net is estimated
-# from placement first.
-estimate_parasitics -placement
+# past the slew limit, so slew is repaired once more.
 repair_design -slew_margin $eco_slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
