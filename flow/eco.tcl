@@ -109,11 +109,15 @@ if {[llength $blackboxes]} {
 # a long wire gives the block's first cells. Slice 0's issue pins reached
 # 614 ps at SS, where the slice's own sign-off saw 15 to 42 ps, and its
 # first buffer then took 117 ps against the 35 ps in the view. Every block
-# input over eco_block_slew gets that BUFx4 at its pin. The setup repair
-# below removes no buffer at such a level, since it cannot see what these
-# are for and would take them out again. A dont-touch would also stop the
-# slew repair from buffering the long net in front of them (RSZ-3006).
-set eco_block_slew 30.0                 ;# ps at SS
+# input over eco_block_slew, just above the slice's own worst, gets that
+# BUFx4 at its pin. At 30 ps this took in 83 decoder pins as well, whose
+# setup had 6.3 ps to spare, and the buffer's delay used it up.
+#
+# The setup repair below removes no buffer at such a level, since it
+# cannot see what these are for and would take them out again. A
+# dont-touch would also stop the slew repair from buffering the long net
+# in front of them (RSZ-3006).
+set eco_block_slew 45.0                 ;# ps at SS
 set block_drive_cell BUFx4_ASAP7_75t_R  ;# the driver that the block's views were written with
 set block_drivers {}
 foreach inst [$block getInsts] {
