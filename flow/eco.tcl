@@ -110,8 +110,8 @@ if {[llength $blackboxes]} {
 # 614 ps at SS, where the slice's own sign-off saw 15 to 42 ps, and its
 # first buffer then took 117 ps against the 35 ps in the view. Every block
 # input over eco_block_slew, just above the slice's own worst, gets that
-# BUFx4 at its pin. At 30 ps this took in 83 decoder pins as well, whose
-# setup had 6.3 ps to spare, and the buffer's delay used it up.
+# BUFx4 at its pin. The decoder pins, driven by the port buffers below
+# them, stay under it (at most 45 ps on P21).
 #
 # The setup repair below removes no buffer at such a level, since it
 # cannot see what these are for and would take them out again. A
