@@ -152,6 +152,32 @@ set eco_clock_buffer [lindex $clock_buffers 0]
 set latencies [register_latencies]
 set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
 set port_pins [port_registers $latencies]
+
+# A late one moves a level up the tree: its clock pin goes onto the net in
+# front of its leaf buffer, one buffer earlier. The leaf must be a tree
+# buffer, so that no register leaves its clock gate, and any register that
+# the move makes early is delayed again below.
+set eco_port_late 30.0                  ;# ps after the mean, against sign-off's 41.7
+set moved_up 0
+foreach name $port_pins {
+  if {[dict get $latencies $name] <= $mean + $eco_port_late} {
+    continue
+  }
+  set iterm [[sta::sta_to_db_inst [[sta::find_pin $name] instance]] findITerm CLK]
+  set leaf_term [[$iterm getNet] getFirstOutput]
+  if {$leaf_term eq "NULL" || [[[$leaf_term getInst] getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set upper [[[$leaf_term getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  incr moved_up
+}
+if {$moved_up} {
+  set latencies [register_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+}
+
 set delay_count 0
 for {set round 0} {$round < 4} {incr round} {
   set groups {}
@@ -361,6 +387,7 @@ puts $file [format "%-28s %10s %10.1f" "hold wns SS, scan free (ps)" "" [lindex 
 puts $file [format "%-28s %10s %10.1f" "hold wns FF, scan free (ps)" "" [lindex $shift_hold 1]]
 puts $file [format "port registers               %d, worst %.1f ps from the mean %.1f ps (SS)" [llength $port_pins] $port_worst $mean]
 puts $file [format "port registers off by more than %.0f ps: %d early, %d late" $eco_port_skew $port_early $port_late]
+puts $file [format "port registers moved up       %d (over %.0f ps late)" $moved_up $eco_port_late]
 puts $file [format "block input drivers          %d (pins over %.0f ps at SS)" [llength $block_drivers] $eco_block_slew]
 puts $file [format "clock delay cells            %d" $clock_cells]
 puts $file [format "clock pins over %.0f ps (SS)  %d, split off onto %d buffers" $eco_clock_slew $slow_pins [dict size $slow_groups]]
