@@ -226,6 +226,26 @@ and is an estimate.
      - 0
      - routing, lvs, drc pass (318 of 1,586 windows)
      - 5,524
+   * - P22
+     - f745f46
+     - prx_top
+     - ECO again on the P21 route, slice input drivers, GDS, sign-off slack and clocks only
+     - -154.8 (sign-off)
+     - -2,650
+     - +0.6 (sign-off)
+     - 0
+     - 0 router markers
+     - 5,689
+   * - P23
+     - d83cca6
+     - prx_top
+     - ECO again on the P21 route, placement estimate for changed nets, GDS, sign-off slack, clocks and electrical only
+     - -37.3 (sign-off)
+     - -1,052
+     - +2.6 (sign-off)
+     - 0
+     - 0 router markers
+     - 5,688
 
 Records:
 
@@ -244,5 +264,6 @@ Records:
 * ``top_route.rst``: the top's trunk, channels, merge macros and routing
   (P9 to P13).
 * ``top_closure.rst``: the top's remaining checks on the corrected GDS,
-  the RTL comparison, the static drop trials, the slices' clock offset
-  and the top built on the signed-off slice (P14 to P16, P20, P21).
+  the RTL comparison, the static drop trials, the slices' clock offset,
+  the top built on the signed-off slice and its later ECO runs (P14 to
+  P16, P20 to P23).

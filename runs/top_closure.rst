@@ -267,8 +267,8 @@ inputs::
     u_slice0/iss_data_q[15]$_DFF_P_/D     slack -87.7 ps
 
 The top drives the pin through a long wire at 195 ps of slew, and the
-slice's first hold buffer behind the pin, on the slice's own wire, then
-takes 317 ps. The slice's Liberty view gives a scalar setup time for the
+path then gains 317 ps up to the output of the slice's first hold buffer
+(the next section splits this into the top's wire and the buffer). The slice's Liberty view gives a scalar setup time for the
 pin, taken with the slice's constraint of a BUFx4 drive, so neither the
 top's timing nor its repair sees the slow edge. Ten of slice 0's issue
 flops miss by 9 ps or more. The next fix is a transition limit on the
@@ -278,10 +278,153 @@ matching input transition. The flat hold misses of 2.4 and 4.3 ps at FF
 lie at slice input pins too (in func, ``dec0_valid`` into slice 0's
 ingress).
 
-The layout picture of the ECO database is ``prx_top_p21.png``.
-
 The own checks on the final databases (``make final-checks``) pass:
 floorplan, scan and SLVT targets at both levels (SLVT 0.4% of cells at
 each), the BIST map (36 of 36 macros), and the netlist simulation
 (four-state reset and the scan shift through all 40 chains, 705 to 706
 flops a slice chain and 974 to 975 a top chain).
+
+ECO on the routed P21 top (P22, P23)
+------------------------------------
+
+P22 and P23 take the routed P21 database (``5_2_route.odb`` and its
+SPEF) through the ECO stage again, with three changes, and the slice is
+held at its P19 views.
+
+* Slice input drive. A probe on P21 showed that the P21 reading above was
+  wrong about where the delay sits. The slow edge is made by the top's own
+  wire: ``place6599`` lies 215 um east of slice 0's ``iss_data[15]`` pin,
+  the wire takes 200.4 ps and arrives at 614.5 ps of slew, and the slice's
+  first buffer then takes 116.7 ps (the slice's own sign-off sees 15 to
+  42 ps at its input pins with the BUFx4 drive of its constraints, and
+  about 35 ps in that buffer). The slice's Liberty view has no transition
+  limit on its pins, so no stage of the top repairs that net, and 352
+  slice input pins were over 30 ps. The ECO now puts a BUFx4, the drive
+  that the view assumes, at every slice input pin over a bound.
+* Port registers. The ECO's list of port registers read each output
+  path's start point as a clock pin, but OpenROAD starts such a path at
+  the register's output pin, so no register on an output path was ever
+  counted: 221 registers against sign-off's 543. It now finds 545.
+* Margins. The top's full reroute moved its worst setup by 12 ps and its
+  worst hold at FF by 6 to 12 ps against the ECO's own figures, so the top
+  repairs setup to 15 ps and hold to 15 ps (the slice keeps 0 and 10 ps).
+
+P22 kept the extracted wire's reduced model on each net in front of a new
+driver. The slew repair then split those nets with BUFx2 wire buffers
+that it timed as bare pins, and the result was worse than P21 at slice 0::
+
+    place6633/Y (BUFx3_ASAP7_75t_L)          94.6 ps
+    wire13672/Y (BUFx2_ASAP7_75t_L)          71.2 ps
+    wire13671/Y (BUFx2_ASAP7_75t_L)         118.5 ps
+    blockin_4713297/Y (BUFx4_ASAP7_75t_R)   139.3 ps
+    u_slice0/hold5384/Y (BUFx2_ASAP7_75t_R)  35.7 ps   (116.7 ps on P21)
+    u_slice0/iss_data_q[32]$_DFF_P_/D       slack -172.8 ps flat
+
+The slice's own part of the path is now as its view says, and the miss
+lies wholly on the top, where sign-off sees it too. ``signoff run --only
+slack,clocks`` on P22::
+
+    FAIL  slack   61 of 64 items passed
+          fail setup/func/SS: -0.15481 ns (at least 0), g_repeat[0].u_iss_pipe.q[34]$_DFF_P_/QN to u_slice0/iss_data[32]; 107 of 17174 endpoints miss
+          fail pending/hold/*: nothing fails under the pending row prx_top:slack:hold/*: remove the row
+    OPEN  clocks  13 of 15 items passed
+          fail port_skew/func/SS/clk: 0.042387 ns (at most 0.041665), u_merge.u_host.queue_read_q[1]$_SDFFE_PP0P_/CLK at 0.7633, mean 0.7209; 8 of 543 port registers over
+
+So the 15 ps hold margin closed hold at every mode and corner (+0.55 ps),
+and with the whole port-register list no register is early any more. The
+worst is now late, ``queue_read_q[1]`` 42.4 ps after the mean, against
+41.7 ps, and a delay buffer cannot move a late register. Flat timing on
+P22 also kept its hold misses at the decoder ports (-2.4 ps at FF in func
+and mbist, -4.3 ps in shift).
+
+For P23 the ECO estimates every net from placement before it reads the
+SPEF. The SPEF still times every net that the ECO leaves alone, and a net
+that the repairs change or make is estimated from placement instead of
+reading as bare pins: the moved net in front of ``iss_data[15]`` then
+reads 37.9 fF and 227 ps to its new driver, where the reduced model had
+given 355 ps and the bare net none. The bound was raised to 45 ps, just
+above the slice's own worst, which leaves the decoder pins (at most 45 ps
+on P21) alone. A first P23 run at 30 ps was stopped in its detailed
+route for this change; its repairs had ended at the same figures.
+
+P23 ran the ECO of commit d83cca6 (its scripts differ from bc239b9 only in
+a comment). Stage figures (``reports/eco.txt``; the "after" column now
+times the nets that the ECO left alone from the SPEF and the rest from
+placement)::
+
+    block input drivers    196 pins over 45 ps at SS
+    slew and capacitance   153 nets, 249 buffers
+    setup                  -40.6 ps to -2.4 ps on the stage's figures (u_slice3/dec_valid)
+    hold                   1,633 endpoints, 739 buffers; FF +11.5 ps on the stage's figures
+    port registers         545, worst 43.1 ps from the mean, 110 late by more than 20 ps
+    rerouted nets          38,030, 0 markers (ECO 73 min in all)
+
+Finish gave 36,570 cells (5,687.5 um2). On the P23 GDS, ``signoff run
+--only slack,clocks,electrical``::
+
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/SS: 1 pins over; worst blockin_5713307/A 0.3299 ns (at most 0.32)
+    FAIL  slack        61 of 64 items passed
+          fail pending/hold/*: nothing fails under the pending row prx_top:slack:hold/*: remove the row
+          fail setup/func/SS: -0.03734 ns (at least 0), u_merge.u_host.queue_read_q[0]$_SDFFE_PP0P_/QN to host_tdata[89]$_SDFF_PP0_/D; 111 of 17174 endpoints miss, by 1.052 ns in all
+    OPEN  clocks       13 of 15 items passed
+          fail port_skew/func/SS/clk: 0.043018 ns (at most 0.041665), cmd_data[29]$_SDFF_PP0_/CLK at 0.7632, mean 0.7202; 14 of 543 port registers over
+    figures: period_ns=0.8333 setup_slack_ns=-0.03734 hold_slack_ns=0.002617
+
+Hold is met in every mode and corner (+2.6 ps), and no port register is
+early, but 14 are late, the worst 43.0 ps after the mean.
+
+Flat timing (``make flat-timing``) on P19 and P23::
+
+    func SS    setup -37.3 ps, hold +4.2 ps
+    func FF    hold -3.5 ps
+    mbist SS   setup -37.3 ps, hold +4.2 ps
+    mbist FF   hold -3.5 ps
+    shift SS   setup +459.9 ps, hold +0.5 ps   PASS
+    shift FF   hold -5.4 ps
+    slices' clock against the top's registers: -6.0 to -0.8 ps at SS, -7.3 to -1.2 ps at FF
+
+At slice 0's issue pins the flat miss went from -87.7 ps (P21) to
+-34.6 ps, and the slice's own part of the path is as its view says
+(``hold5416`` 33.3 ps). The rest lies on the top, which now sees it: the
+wire in front of the BUFx4 at the pin and the buffer take 127.5 ps, with
+141.7 ps of slew at the buffer's input, and the driver of slice 0's
+``rst_n`` has 329.9 ps there, over the kit's 320 ps. Every new driver
+stands within 3.6 um of its pin.
+The worst setup, flat and at the top, is now a top path from the host
+queue's read pointer to the host data flops (-37.3 ps), through
+``place5600`` (133.1 ps into 41 loads), which P21's ECO had sized up to
+a BUFx12f and P23's left a BUFx3. With the placement estimate, a net
+whose cell the repair resizes is timed from placement instead of its
+extracted wire, so the two runs saw this path differently. Why P23's
+repair passed it by was not traced. The flat hold misses remain at the
+decoder ports (``dec2_data[85]`` into slice 2, ``dec0_valid`` into
+slice 0). Their setup at the top has about 6 ps to spare, so the top
+cannot add the delay, and the fix belongs in the slice (its hold buffers
+on the decoder inputs use the room that the top needs).
+
+``make final-checks`` on P19 and P23 passes: floorplan, scan and SLVT
+targets at both levels, the BIST map (36 of 36 macros), and the netlist
+simulation (four-state reset and the scan shift through all 40 chains,
+705 to 706 flops a slice chain and 974 to 975 a top chain). The layout
+picture of the P23 database is ``prx_top_p23.png``.
+
+Against P21, P23 closes hold at the top in every mode and corner, brings
+the worst port register from 50.5 to 43.0 ps and flat setup at the
+slices' inputs from -87.7 to -34.6 ps, but top setup went from -11.3 to
+-37.3 ps and one slew pin fails. The whole
+sign-off has not been run on P23. What follows from these runs is in the
+ECO script of commit 3ca6f27 or is still to be done:
+
+* Late port registers move one level up the tree (committed, run only as
+  far as the port-register step on the routed P21 database: 70 registers
+  moved, the worst at 29.2 ps late and 19.6 ps early on the stage's
+  figures). The full ECO has not been run with it.
+* The slices' input nets need the slew limit in every stage of the top,
+  not only in the ECO. The slice's Liberty view can carry a transition
+  limit on its input pins, written with the same input transition, so
+  that placement and global route already buffer those wires. That
+  changes the views and so rebuilds the top.
+* The host data path that P23's repair left at -37.3 ps, with the
+  placement estimate on resized nets as the first thing to check.
+* Hold margin on the slice's decoder inputs, which needs the slice rebuilt.
