@@ -227,7 +227,7 @@ and is an estimate.
      - routing, lvs, drc pass (318 of 1,586 windows)
      - 5,524
    * - P22
-     - f745f46
+     - 2ed0d0b
      - prx_top
      - ECO again on the P21 route, slice input drivers, GDS, sign-off slack and clocks only
      - -154.8 (sign-off)

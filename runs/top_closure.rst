@@ -309,15 +309,21 @@ held at its P19 views.
   worst hold at FF by 6 to 12 ps against the ECO's own figures, so the top
   repairs setup to 15 ps and hold to 15 ps (the slice keeps 0 and 10 ps).
 
-P22 kept the extracted wire's reduced model on each net in front of a new
-driver. The slew repair then split those nets with BUFx2 wire buffers
+P22 ran the ECO of commit 2ed0d0b, whose script is the same as
+f745f46's. Two earlier starts were stopped: one in its detailed
+route, to add a 1.25 scale on the slices' hold checks in the hold repair,
+and that one after its repairs, because the scale could not be met on the
+decoder paths (the repair stopped at -16.5 ps on ``u_slice0/dec_valid``,
+whose setup has 6.3 ps to spare) and only added 209 hold buffers
+elsewhere. P22 kept the extracted wire's reduced model on each net in
+front of a new driver. The slew repair then split those nets with BUFx2 wire buffers
 that it timed as bare pins, and the result was worse than P21 at slice 0::
 
     place6633/Y (BUFx3_ASAP7_75t_L)          94.6 ps
     wire13672/Y (BUFx2_ASAP7_75t_L)          71.2 ps
     wire13671/Y (BUFx2_ASAP7_75t_L)         118.5 ps
     blockin_4713297/Y (BUFx4_ASAP7_75t_R)   139.3 ps
-    u_slice0/hold5384/Y (BUFx2_ASAP7_75t_R)  35.7 ps   (116.7 ps on P21)
+    u_slice0/hold5384/Y (BUFx2_ASAP7_75t_R)  35.7 ps
     u_slice0/iss_data_q[32]$_DFF_P_/D       slack -172.8 ps flat
 
 The slice's own part of the path is now as its view says, and the miss
@@ -341,8 +347,8 @@ For P23 the ECO estimates every net from placement before it reads the
 SPEF. The SPEF still times every net that the ECO leaves alone, and a net
 that the repairs change or make is estimated from placement instead of
 reading as bare pins: the moved net in front of ``iss_data[15]`` then
-reads 37.9 fF and 227 ps to its new driver, where the reduced model had
-given 355 ps and the bare net none. The bound was raised to 45 ps, just
+reads 37.9 fF, and the wire and the new driver 227 ps, where the reduced
+model had given 355 ps and the bare net none. The bound was raised to 45 ps, just
 above the slice's own worst, which leaves the decoder pins (at most 45 ps
 on P21) alone. A first P23 run at 30 ps was stopped in its detailed
 route for this change; its repairs had ended at the same figures.
