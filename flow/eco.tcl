@@ -216,11 +216,12 @@ proc remove_empty_clock_buffers {} {
   }
 }
 
-# Instances that launch failing setup paths. The names are taken first,
-# because any timing query in between leaves the found paths invalid.
-proc failing_launch_registers {} {
+# Instances that launch setup paths with less than the given slack in ps.
+# The names are taken first, because any timing query in between leaves
+# the found paths invalid.
+proc tight_launch_registers {slack_bound} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $slack_bound -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     if {![catch {get_full_name [get_cells -of_objects [get_property $path_end startpoint]]} name]} {
       dict set names $name 1
     }
@@ -359,12 +360,30 @@ for {set first 0} {$first < [llength $names]} {incr first $eco_stage_leaf} {
 remove_empty_clock_buffers
 
 # The moved cells' nets keep the extracted wires of their old places, so
-# they are estimated again from placement.
+# they are estimated again from placement. They run side by side as buses
+# of 40 to 110 um, and on P28 their extracted slew at SS was 1.5 to 2.1
+# times the placement estimate (437 ps against 248 ps at _38000_/A). The
+# extraction read 0.29 fF/um on the issue data wires, with the coupling to
+# the bus beside them, against the estimate's 0.17 fF/um, and a scan-enable
+# branch ran on M2 to M5 at twice its span. The stage's nets are therefore
+# estimated with eco_stage_wire times the signal wire's resistance and
+# capacitance, and so are the nets that the first slew repair below makes.
+set eco_stage_wire 2.0
+set scene [sta::cmd_scene]
+set signal_wire [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
+proc set_signal_wire {factor} {
+  global signal_wire
+  lassign $signal_wire resistance capacitance
+  set_wire_rc -signal -resistance [sta::format_resistance [expr {$factor * $resistance * 1e-6}] 6] \
+    -capacitance [sta::format_capacitance [expr {$factor * $capacitance * 1e-6}] 6]
+}
+set_signal_wire $eco_stage_wire
 dict for {name value} $stage_nets {
   if {[$block findNet $name] ne "NULL"} {
     est::estimate_parasitic_net [sta::find_net $name]
   }
 }
+set_signal_wire 1.0
 
 # BLOCK INPUT DRIVE
 # A block's timing view takes each input pin as driven by a BUFx4 beside
@@ -528,16 +547,23 @@ foreach name $port_pins {
   }
 }
 
-# Registers that launch failing setup paths and are clocked more than
-# eco_launch_late after the mean take the same move when their own input
-# has eco_launch_room to spare. On P26 the merge's write pointer and host
-# queue registers, about 80 ps after the mean, launched 38 of the 46
-# failing paths, into write-data and host registers that hang early
-# behind clock gates.
+# Registers that launch setup paths with less than eco_launch_slack and
+# are clocked more than eco_launch_late after the mean take the same move
+# when their own input has eco_launch_room to spare. On P26 the merge's
+# write pointer and host queue registers, about 80 ps after the mean,
+# launched 38 of the 46 failing paths, into write-data and host registers
+# that hang early behind clock gates.
+#
+# The bound lies above zero because the reroute shifts the paths. On P28
+# the host queue's macro select (u_merge.u_host.queue_macro_q[0]) launched
+# no failing path in this session, 44 ps after the mean, and at sign-off it
+# was 93 ps after the host data registers and launched the worst path
+# (-16.5 ps), with 257 ps to spare at its own input.
+set eco_launch_slack 30.0               ;# ps of setup on the launched path
 set eco_launch_late 20.0                ;# ps after the mean
 set eco_launch_room 80.0                ;# ps of setup at the register's input
 set launch_moves 0
-foreach inst [failing_launch_registers] {
+foreach inst [tight_launch_registers $eco_launch_slack] {
   set name $inst/CLK
   if {[dict exists $late_pins $name] || ![dict exists $latencies $name] || [dict get $latencies $name] <= $mean + $eco_launch_late} {
     continue
@@ -659,7 +685,9 @@ set clock_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $bl
 # difference to sign-off's own extraction, which read 34 pins over the
 # limit where this session's SPEF read one.
 set eco_slew_margin 20                  ;# percent of the Liberty limit
+set_signal_wire $eco_stage_wire
 repair_design -slew_margin $eco_slew_margin
+set_signal_wire 1.0
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells}]
 
 # The top takes up every route after its repairs, which moved its worst
@@ -675,11 +703,12 @@ if {[llength $block_drivers]} {
 # A block's timing view derates neither its own clock tree nor its first
 # cells, so flat timing on P23 read the paths into the slices 16.6 ps worse
 # in setup (slice 0's issue pins) and 17.2 to 20.3 ps worse in hold at FF
-# (the decoder pins) than this level did. Checks at the blocks' clock pins
-# take eco_block_margin more uncertainty while the repairs run. A pin's
-# uncertainty replaces the clock's, so the constraints' own figures are
-# repeated here.
-set eco_block_margin 20.0               ;# ps, setup and hold
+# (the decoder pins) than this level did. On P28 the gap at dec1_valid was
+# 20.9 ps at FF (-1.3 ps flat against +19.6 ps here). Checks at the blocks'
+# clock pins take eco_block_margin more uncertainty while the repairs run.
+# A pin's uncertainty replaces the clock's, so the constraints' own figures
+# are repeated here.
+set eco_block_margin {setup 20.0 hold 30.0}
 set clock_uncertainty {setup 25.0 hold 8.0}
 set block_clock_pins {}
 foreach inst [$block getInsts] {
@@ -689,7 +718,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $block_clock_pins]} {
   dict for {side value} $clock_uncertainty {
-    set_clock_uncertainty -$side [expr {$value + $eco_block_margin}] [get_pins $block_clock_pins]
+    set_clock_uncertainty -$side [expr {$value + [dict get $eco_block_margin $side]}] [get_pins $block_clock_pins]
   }
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
