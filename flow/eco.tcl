@@ -366,24 +366,49 @@ remove_empty_clock_buffers
 # extraction read 0.29 fF/um on the issue data wires, with the coupling to
 # the bus beside them, against the estimate's 0.17 fF/um, and a scan-enable
 # branch ran on M2 to M5 at twice its span. The stage's nets are therefore
-# estimated with eco_stage_wire times the signal wire's resistance and
-# capacitance, and so are the nets that the first slew repair below makes.
-set eco_stage_wire 2.0
+# estimated with eco_stage_cap times the signal wire's capacitance and
+# repaired for slew on that estimate, with every other net held by a
+# dont-touch, so that the nets that the repair makes on them get the same
+# estimate and no other net does. The scan enable is free during this
+# repair, since the slew repair passes over a constant net.
+set eco_stage_cap 1.7                   ;# 0.29 against 0.17 fF/um
 set scene [sta::cmd_scene]
 set signal_wire [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
-proc set_signal_wire {factor} {
+proc set_signal_wire {cap_factor} {
   global signal_wire
   lassign $signal_wire resistance capacitance
-  set_wire_rc -signal -resistance [sta::format_resistance [expr {$factor * $resistance * 1e-6}] 6] \
-    -capacitance [sta::format_capacitance [expr {$factor * $capacitance * 1e-6}] 6]
+  set_wire_rc -signal -resistance [sta::format_resistance [expr {$resistance * 1e-6}] 6] \
+    -capacitance [sta::format_capacitance [expr {$cap_factor * $capacitance * 1e-6}] 6]
 }
-set_signal_wire $eco_stage_wire
-dict for {name value} $stage_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    est::estimate_parasitic_net [sta::find_net $name]
+
+# The slew margin covers the difference to sign-off's own extraction,
+# which read 34 pins over the limit where this session's SPEF read one.
+set eco_slew_margin 20                  ;# percent of the Liberty limit
+set stage_repair_cells 0
+if {[dict size $stage_nets]} {
+  set_signal_wire $eco_stage_cap
+  dict for {name value} $stage_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
   }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $stage_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set stage_start [llength [$block getInsts]]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set stage_repair_cells [expr {[llength [$block getInsts]] - $stage_start}]
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set_signal_wire 1.0
 }
-set_signal_wire 1.0
 
 # BLOCK INPUT DRIVE
 # A block's timing view takes each input pin as driven by a BUFx4 beside
@@ -676,19 +701,14 @@ dict for {net pins} $slow_groups {
     -buffer_name clkslew_$slow_pins -net_name clknet_slew_$slow_pins
   incr slow_pins [llength $pins]
 }
-set clock_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers]}]
+set clock_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells}]
 
 # REPAIR
 # Slew and capacitance first, then setup at SS, then hold at SS and FF with
 # scan_en free and held to its shift budget's minimum, so that the enable's
-# own paths are repaired too, then slew again. The slew margin covers the
-# difference to sign-off's own extraction, which read 34 pins over the
-# limit where this session's SPEF read one.
-set eco_slew_margin 20                  ;# percent of the Liberty limit
-set_signal_wire $eco_stage_wire
+# own paths are repaired too, then slew again.
 repair_design -slew_margin $eco_slew_margin
-set_signal_wire 1.0
-set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells}]
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells}]
 
 # The top takes up every route after its repairs, which moved its worst
 # setup by 12 ps and its worst hold at FF by 6 to 12 ps against this
@@ -722,19 +742,19 @@ if {[llength $block_clock_pins]} {
   }
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
-set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells}]
+set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $design_cells}]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
 if {[llength $block_clock_pins]} {
   unset_clock_uncertainty -setup -hold [get_pins $block_clock_pins]
 }
-set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $design_cells - $setup_cells}]
+set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $design_cells - $setup_cells}]
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
 # past the slew limit, so slew is repaired once more.
 repair_design -slew_margin $eco_slew_margin
-set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $clock_cells - $setup_cells - $hold_cells}]
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -848,6 +868,7 @@ puts $file [format "port registers off by more than %.0f ps: %d early, %d late" 
 puts $file [format "registers moved up            %d (port registers over %.0f ps late, %d launch registers over %.0f ps late)" $moved_up $eco_port_late $launch_moves $eco_launch_late]
 puts $file [format "late gated branches          %d delay buffers taken out" [llength $branch_buffers]]
 puts $file [format "repeater stage registers     %d moved, with %d buffers and inverters, %d leaf buffers" [dict size $stage_registers] [dict size $stage_cells] $stage_clock_buffers]
+puts $file [format "repeater stage slew cells    %d (wires at %.1f times the signal capacitance)" $stage_repair_cells $eco_stage_cap]
 puts $file [format "block input drivers          %d (pins over %.0f ps at SS)" [llength $block_drivers] $eco_block_slew]
 puts $file [format "clock delay cells            %d" $clock_cells]
 puts $file [format "clock pins over %.0f ps (SS)  %d, split off onto %d buffers" $eco_clock_slew $slow_pins [dict size $slow_groups]]
