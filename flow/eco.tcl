@@ -584,7 +584,12 @@ foreach name $port_pins {
 # no failing path in this session, 44 ps after the mean, and at sign-off it
 # was 93 ps after the host data registers and launched the worst path
 # (-16.5 ps), with 257 ps to spare at its own input.
-set eco_launch_slack 30.0               ;# ps of setup on the launched path
+#
+# The slice keeps a bound of zero. At 30 ps two of its ingress registers
+# move up, and the clock delay buffers below then stop the slice's ECO
+# with EST-0104 (inconsistent parasitics state), which the top does not
+# meet. At zero none moves, as on the signed-off slice.
+set eco_launch_slack [dict get {prx_slice 0.0 prx_top 30.0} $level]
 set eco_launch_late 20.0                ;# ps after the mean
 set eco_launch_room 80.0                ;# ps of setup at the register's input
 set launch_moves 0
