@@ -296,6 +296,26 @@ and is an estimate.
      - 0
      - 0 router markers
      - 5,765
+   * - P29
+     - 5e87214
+     - prx_top
+     - ECO on the P21 route with the moved stage's slew repaired at 1.7 times the wire capacitance, launches within 30 ps moved up, GDS; whole sign-off run, flat timing and the own final checks
+     - -20.6 (sign-off, flat)
+     - -181
+     - +9.7 (sign-off, FF); -2.8 (flat, FF)
+     - 0
+     - 0 router markers
+     - 5,872
+   * - P30
+     - 465adaf
+     - prx_slice
+     - ECO of the current scripts on the P19 route, GDS and views; whole sign-off run without the synthesized netlist, then size, equiv and gatesim with it
+     - +10.5 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - pass (40 of 196 windows)
+     - 3,967
 
 Records:
 
@@ -310,10 +330,11 @@ Records:
 * ``mutants.rst``: the mutant draws at both levels.
 * ``netlist_checks.rst``: four-state reset, scan flush and BIST map.
 * ``slice_signoff.rst``: the slice's first whole sign-off (P7), its ECO
-  stage (P8) and its rebuild to SIGNOFF PASS (P17 to P19).
+  stage (P8), its rebuild to SIGNOFF PASS (P17 to P19) and the current
+  ECO on its route (P30).
 * ``top_route.rst``: the top's trunk, channels, merge macros and routing
   (P9 to P13).
 * ``top_closure.rst``: the top's remaining checks on the corrected GDS,
   the RTL comparison, the static drop trials, the slices' clock offset,
   the top built on the signed-off slice and its later ECO runs (P14 to
-  P16, P20 to P28).
+  P16, P20 to P29).

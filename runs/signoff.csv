@@ -17,16 +17,16 @@ prx_slice,wire_length_um,181787
 prx_top,bench_bist_cycles,2577
 prx_top,bench_sector_cycles,129
 prx_top,bench_single_sector_cycles,129
-prx_top,cell_area_um2,5764.95
+prx_top,cell_area_um2,5871.5
 prx_top,core_area_um2,152130
 prx_top,die_area_um2,153979
 prx_top,excepted_endpoints,12
 prx_top,exceptions,11
-prx_top,hold_slack_ns,0.009724
+prx_top,hold_slack_ns,0.00973
 prx_top,max_delays_ns,0.8333
 prx_top,period_ns,0.8333
-prx_top,power_mw,288.706
-prx_top,setup_slack_ns,-0.016475
+prx_top,power_mw,288.822
+prx_top,setup_slack_ns,-0.020556
 prx_top,synth_cells,25135
 prx_top,timed_endpoints,60582
-prx_top,wire_length_um,472732
+prx_top,wire_length_um,476973

@@ -166,3 +166,64 @@ centroid, which on this slice picks exactly those eight pins, ahead of its
 timing repair. P18 otherwise gave +3.4 ps of setup and +3.7 ps of hold,
 59.2 mW, and passed slew, DRC, LVS, routing and drop. The ECO ran a third
 time with that step (P19).
+
+The current ECO on the signed-off slice (P30)
+---------------------------------------------
+
+Since P19 the ECO script has gained the top's steps (repeater stages,
+late launch registers, late gated branches, the placement estimate ahead
+of the SPEF, and port registers found by their cells), and each of them
+also runs at this level. To see what a fresh ``make signoff`` gives here,
+the ECO of commit 465adaf ran on P19's routed database (``5_2_route.odb`` and its
+SPEF, copied into a build folder of their own), and the slice was then
+finished, streamed and given its views by its make targets.
+
+With the ECO of commit 5e87214 the run stopped in the port registers'
+clock step::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 663 EST-0104
+
+Short runs of the ECO's first sections showed the cause. Two ingress
+registers (``u_ingress.fifo_read_q[0]`` and ``[1]``) launch paths within
+30 ps of failing and moved up the tree, and the first clock delay buffer
+after that move stopped the run. With the bound at zero nothing moves, and
+the run goes through, so the slice keeps a bound of zero (commit 465adaf).
+Its stage figures against P19's:
+
+=====================================  ========  ========
+ECO stage (SS, on the stage's figures)  P19       P30
+=====================================  ========  ========
+port registers counted                  354       512
+clock delay cells                       68        87
+clock pins split off for slew           8         8
+slew and capacitance cells              10        8
+hold cells                              269       358
+setup after the stage (ps)              -4.9      +4.2
+hold at FF after the stage (ps)         -14.3     +10.0
+=====================================  ========  ========
+
+Sign-off's slack, clock and electrical checks on P30
+(``signoff run signoff/prx_slice.toml --only slack,clocks,electrical``)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       15 of 15 items passed
+    figures: period_ns=0.8333 setup_slack_ns=0.010458 hold_slack_ns=0.007664
+
+A whole run on P30 (``signoff run signoff/prx_slice.toml``, into a folder
+of its own) then passed 24 checks, among them slack, clocks, electrical,
+drc, lvs, routing, ir and power (59.3 mW, an estimate). Size, equiv and
+gatesim stopped with an error, because the experiment's build folder held
+no synthesized netlist::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/prx_slice/1_synth.v
+
+and record failed on the figure that size gives. With P19's netlist (the
+same synthesis, since P30 starts from P19's route) in that folder, a run
+of those three checks alone passed 2, 6 and 22 items. P30 has therefore
+passed every check of the slice, but in two runs, and no single whole run
+has given it SIGNOFF PASS. The top still reads P19's views, so P19 stays
+the slice's hand-off, and a fresh ``make signoff`` would build a slice like
+P30 and a top on its views, which has not been run.

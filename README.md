@@ -16,17 +16,21 @@ level: rebuilt from the committed scripts through its ECO stage, filled,
 streamed and given its views, its whole sign-off run gives SIGNOFF PASS
 (run P19). The top was built again from synthesis on those views and taken
 through its ECO stage to GDS (P21). Its latest whole sign-off run is on
-P28, the ECO of the current scripts on P21's routed database, and gives
-SIGNOFF FAIL with 25 checks passed. Setup misses by 16.5 ps at 33 host
-data and merge write-data registers, and 99 pins of slice 0's issue stage,
-which the ECO moved to the midpoint of its wires, break the 320 ps slew
-limit. Both stand as open items in `signoff/pending`. The clock check
-failed only on the pending row of port skew, which P28 meets (40.3 ps
-against 41.7 ps), and the row is removed. Hold, the clock-pin slew and
-every other check of the top pass. Flat timing across both levels misses
-setup by 16.5 ps and hold by 3.2 ps, the hold misses all on `dec_valid`
-into the slices. The own checks on the final databases (floorplan, scan
-chains, BIST map, four-state reset, scan shift) pass.
+P29, the ECO of commit 5e87214 on P21's routed database, and gives
+SIGNOFF FAIL with 26 checks passed. Setup misses by 20.6 ps at 38 host
+data and merge write-data registers, and stands as an open item in
+`signoff/pending`. The electrical check failed only on the pending row of
+slew, which P29 meets (289.4 ps against 320 ps), and the row is removed.
+Hold, port skew, the clock-pin slew and every other check of the top
+pass. Flat timing across both levels misses setup by 20.6 ps and hold by
+2.8 ps, the hold misses all on `dec_valid` into the slices. The own
+checks on the final databases (floorplan, scan chains, BIST map,
+four-state reset, scan shift) pass.
+
+The ECO script has changed since the slice's P19. Run on P19's routed
+slice, the current ECO gives a different slice (P30), which passed every
+sign-off check of the slice, but in two runs (`runs/slice_signoff.rst`).
+The top still reads P19's views.
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -49,34 +53,34 @@ power, which uses the macro figures that the specification gives.
 | Slice hold, SS and FF, every mode | 0 ps | +3.7 ps (estimate) | sign-off, P19 |
 | Slice slew, clock-pin slew | Liberty's 320 ps, 60 ps at TT | pass | sign-off, P19 |
 | Slice port registers from the mean | 41.7 ps | pass | sign-off, P19 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slack and electrical open, clocks failed only on the stale pending row of port skew | sign-off, P28 |
-| Top setup at 833.3 ps, SS | 0 ps | -16.5 ps, 33 endpoints (estimate) | sign-off, P28 |
-| Top hold at SS and FF, every mode | 0 ps | +9.7 ps at FF (estimate) | sign-off, P28 |
-| Top slew and capacitance | Liberty's limits | slew 437.0 ps against 320 ps, 99 pins at SS on the moved issue stage | sign-off, P28 |
-| Top clock-pin slew | 60 ps at TT | 45.1 ps | sign-off, P28 |
-| Top routing | no marker, no open | pass | sign-off, P28 |
-| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P28 |
-| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P28 |
-| Top port registers from the mean | 41.7 ps | 40.3 ps | sign-off, P28 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, slack open, electrical failed only on the stale pending row of slew | sign-off, P29 |
+| Top setup at 833.3 ps, SS | 0 ps | -20.6 ps, 38 endpoints (estimate) | sign-off, P29 |
+| Top hold at SS and FF, every mode | 0 ps | +9.7 ps at FF (estimate) | sign-off, P29 |
+| Top slew and capacitance | Liberty's limits | pass, slew 289.4 ps against 320 ps | sign-off, P29 |
+| Top clock-pin slew | 60 ps at TT | 42.3 ps | sign-off, P29 |
+| Top routing | no marker, no open | pass | sign-off, P29 |
+| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P29 |
+| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P29 |
+| Top port registers from the mean | 41.7 ps | 39.1 ps | sign-off, P29 |
 | Slices' clock against the top's registers, tree | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
-| Flat timing across levels, every mode | 0 ps, every net annotated | setup -16.5 ps SS (func, mbist), hold -1.3 ps FF (func, mbist), -3.2 ps FF (shift) (estimate), every net annotated | flat timing, P28 |
-| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | -7.6 to -2.0 ps at SS, -7.4 to -3.7 ps at FF | flat timing, P28 |
-| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P28 |
-| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P19 and P28 |
-| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P19 and P28 |
+| Flat timing across levels, every mode | 0 ps, every net annotated | setup -20.6 ps SS (func, mbist), hold -0.8 ps FF (func, mbist), -2.8 ps FF (shift) (estimate), every net annotated | flat timing, P29 |
+| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | -7.7 to -2.5 ps at SS, -8.1 to -4.2 ps at FF | flat timing, P29 |
+| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P29 |
+| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P19 and P29 |
+| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P19 and P29 |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
 | Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
 | Channels between slices | at most 12 um | 10.15 to 10.37 um | P12 |
 | PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | P12 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P19 and P28 |
-| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P19 and P28 |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P19 and P29 |
+| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P19 and P29 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
 | Slice static IR drop | 1% | pass (estimate) | sign-off, P19 |
 | Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P19 |
 | Slice power, workload | | 59.2 mW (estimate) | sign-off, P19 |
-| Top power with four slices, workload | | 288.7 mW (estimate) | sign-off, P28 |
+| Top power with four slices, workload | | 288.8 mW (estimate) | sign-off, P29 |
 
 ## What is closed and what is open
 
@@ -84,16 +88,15 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 design review table, both Murphi models, the RTL (frozen), the testbench
 with eleven runs, and the slice, signed off at its level (P19). The top is
 built to GDS on the signed-off slice's views, and its latest whole
-sign-off run (P28), flat timing and the own checks on the final databases
-have run on the same database. Its hold, port-register skew and clock-pin
-slew are met.
+sign-off run (P29), flat timing and the own checks on the final databases
+have run on the same database. Its hold, port-register skew, slew and
+clock-pin slew are met.
 
 Open, each with its figure in `signoff/pending`: the top's setup (host
-data and merge write data, a few ps from one route to the next), the slew
-limit on the nets of slice 0's issue stage, which the ECO moved to the
-midpoint of its wires and repaired on placement estimates only, and flat
-setup and hold (`dec_valid` into the slices' skid buffers, whose setup at
-the top is used up). The runs record (`runs/top_closure.rst`) gives the
+data behind one late select register that the ECO's move does not reach,
+and merge write data, which meet or miss by a few ps from one route to the
+next), and flat setup and hold (`dec_valid` into the slices' skid
+buffers, whose setup at the top has only 28 ps to give). The runs record (`runs/top_closure.rst`) gives the
 figures and the next changes. The mutant survivors are listed in
 `runs/mutants.rst`.
 
@@ -150,9 +153,11 @@ that `signoff/prx_top.sources.toml`, the M9 bump array that `make
 bump-sources` writes from the top's grid, is current. It takes hours.
 It has not yet run from a clean checkout in one go: the P19 slice and the
 P21 top were built by its make targets one level at a time in one build
-folder that started empty, P22 to P28 by its ECO target on P21's routed
+folder that started empty, P22 to P29 by its ECO target on P21's routed
 database, and its checks (`make flat-timing`, `make final-checks` and
-each level's `signoff run`) were started one by one.
+each level's `signoff run`) were started one by one. Since P19 the ECO
+script has changed at the slice too, so such a run would build a slice
+like P30 and a top on its views, neither of which has been built.
 `make check-netlist-cases` and `make check-flat-cases` show those checks
 failing on their bad cases, and `make model` runs the protocol models.
 Outputs go to `build/`.
