@@ -352,19 +352,24 @@ remove_empty_clock_buffers
 # times the placement estimate (437 ps against 248 ps at _38000_/A). The
 # extraction read 0.29 fF/um on the issue data wires, with the coupling to
 # the bus beside them, against the estimate's 0.17 fF/um, and a scan-enable
-# branch ran on M2 to M5 at twice its span. The stage's nets are therefore
-# estimated with eco_stage_cap times the signal wire's capacitance and
-# repaired for slew on that estimate, with every other net held by a
-# dont-touch, so that the nets that the repair makes on them get the same
-# estimate and no other net does. The scan enable is free during this
-# repair, since the slew repair passes over a constant net.
+# branch ran on M2 to M5 at twice its span. On P34 such a branch (a
+# BUFx16f to 16 scan enables, 85 um away) read 6.0 kOhm to its far pins
+# at sign-off against the estimate's 2.7 kOhm, and 439 ps of slew where
+# the estimate with the capacitance alone raised read 195 ps. The stage's
+# nets are therefore estimated with eco_stage_res times the signal wire's
+# resistance and eco_stage_cap times its capacitance (397 ps on that
+# branch) and repaired for slew on that estimate, with every other net
+# held by a dont-touch, so that the nets that the repair makes on them get
+# the same estimate and no other net does. The scan enable is free during
+# this repair, since the slew repair passes over a constant net.
+set eco_stage_res 2.2                   ;# 6.0 against 2.7 kOhm
 set eco_stage_cap 1.7                   ;# 0.29 against 0.17 fF/um
 set scene [sta::cmd_scene]
 set signal_wire [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
-proc set_signal_wire {cap_factor} {
+proc set_signal_wire {res_factor cap_factor} {
   global signal_wire
   lassign $signal_wire resistance capacitance
-  set_wire_rc -signal -resistance [sta::format_resistance [expr {$resistance * 1e-6}] 6] \
+  set_wire_rc -signal -resistance [sta::format_resistance [expr {$res_factor * $resistance * 1e-6}] 6] \
     -capacitance [sta::format_capacitance [expr {$cap_factor * $capacitance * 1e-6}] 6]
 }
 
@@ -373,7 +378,7 @@ proc set_signal_wire {cap_factor} {
 set eco_slew_margin 20                  ;# percent of the Liberty limit
 set stage_repair_cells 0
 if {[dict size $stage_nets]} {
-  set_signal_wire $eco_stage_cap
+  set_signal_wire $eco_stage_res $eco_stage_cap
   dict for {name value} $stage_nets {
     if {[$block findNet $name] ne "NULL"} {
       est::estimate_parasitic_net [sta::find_net $name]
@@ -394,7 +399,7 @@ if {[dict size $stage_nets]} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  set_signal_wire 1.0
+  set_signal_wire 1.0 1.0
 }
 
 # BLOCK INPUT DRIVE
@@ -905,7 +910,7 @@ puts $file [format "port registers off by more than %.0f ps: %d early, %d late" 
 puts $file [format "registers moved up            %d (port registers over %.0f ps late, %d launch registers over %.0f ps late)" $moved_up $eco_port_late $launch_moves $eco_launch_late]
 puts $file [format "late gated branches          %d delay buffers taken out" [llength $branch_buffers]]
 puts $file [format "repeater stage registers     %d moved, with %d buffers and inverters, %d leaf buffers" [dict size $stage_registers] [dict size $stage_cells] $stage_clock_buffers]
-puts $file [format "repeater stage slew cells    %d (wires at %.1f times the signal capacitance)" $stage_repair_cells $eco_stage_cap]
+puts $file [format "repeater stage slew cells    %d (wires at %.1f times the signal resistance, %.1f times its capacitance)" $stage_repair_cells $eco_stage_res $eco_stage_cap]
 puts $file [format "block input drivers          %d (pins over %.0f ps at SS)" [llength $block_drivers] $eco_block_slew]
 puts $file [format "clock delay cells            %d" $clock_cells]
 puts $file [format "clock pins over %.0f ps (SS)  %d, split off onto %d buffers" $eco_clock_slew $slow_pins [dict size $slow_groups]]
