@@ -88,10 +88,10 @@ proc register_latencies {} {
   return $found
 }
 
-# Register clock pins below a gate's output, through buffers.
-proc gate_sinks {inst} {
+# Register clock pins below a clock net, through buffers.
+proc branch_sinks {net} {
   set pins {}
-  set nets [list [[$inst findITerm GCLK] getNet]]
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -139,7 +139,7 @@ foreach inst [$block getInsts] {
   set latencies [register_latencies]
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
   set latest 0.0
-  foreach pin [gate_sinks $inst] {
+  foreach pin [branch_sinks [[$inst findITerm GCLK] getNet]] {
     if {[dict exists $latencies $pin]} {
       set latest [expr {max($latest, [dict get $latencies $pin])}]
     }
@@ -161,6 +161,125 @@ if {$feed_swaps} {
   read_sdc constraints/$level.func.sdc
 }
 repair_timing -setup -sequence vt_swap -setup_margin $timing_setup_margin -repair_tns 100
+
+# HOLD
+# The ECO repairs hold on placement estimates too. On P36 the extracted
+# route left one merge macro write-data pin 8.7 ps short at FF, launched
+# from a register on an early gated branch. An endpoint under
+# timing_hold_margin at FF gets its launch register's clock later: the
+# buffers between that register and its clock gate go to RVT one at a
+# time, nearest first, up to a buffer with timing_hold_sinks registers
+# below it. Where that is not enough, a buffer that clocks the endpoint
+# alone goes to SLVT. A swap is taken back where it brings setup under
+# timing_setup_margin, another endpoint under the hold margin at SS or
+# FF, or a register below it more than timing_branch_late after the mean.
+set timing_hold_margin 3.0              ;# ps at FF
+set timing_hold_sinks 300
+
+proc hold_endpoints {margin} {
+  set found {}
+  foreach scene {SS FF} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      dict set found $scene [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    }
+  }
+  return $found
+}
+
+proc try_hold_swap {driver master endpoint} {
+  global timing_hold_margin timing_setup_margin timing_branch_late
+  set old_master [[$driver getMaster] getName]
+  set before [hold_endpoints $timing_hold_margin]
+  set setup_before [slack SS max]
+  set slack_before [get_property [get_pins $endpoint] slack_min]
+  replace_cell [$driver getName] $master
+  set accepted [expr {[get_property [get_pins $endpoint] slack_min] > $slack_before
+    && [slack SS max] >= min($setup_before, $timing_setup_margin)}]
+  dict for {scene pins} [hold_endpoints $timing_hold_margin] {
+    dict for {pin value} $pins {
+      if {$pin ne $endpoint && (![dict exists $before $scene $pin] || $value < [dict get $before $scene $pin])} {
+        set accepted 0
+      }
+    }
+  }
+  if {$accepted} {
+    set latencies [register_latencies]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    foreach pin [branch_sinks [[$driver findITerm Y] getNet]] {
+      if {[dict exists $latencies $pin] && [dict get $latencies $pin] > $mean + $timing_branch_late} {
+        set accepted 0
+      }
+    }
+  }
+  if {!$accepted} {
+    replace_cell [$driver getName] $old_master
+  }
+  return $accepted
+}
+
+set hold_swaps 0
+set hold_undone 0
+
+# A register's or macro's clock pin, or NULL for a block or a port.
+proc clock_iterm {pin} {
+  global blackboxes
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+    return NULL
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] getName] in $blackboxes} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk} && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $timing_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set launch [clock_iterm [get_property $path_end startpoint]]
+  set capture [clock_iterm [get_property $path_end endpoint]]
+  if {$launch eq "NULL" || $capture eq "NULL"} {
+    continue
+  }
+
+  # Launch clock later
+  set net [$launch getNet]
+  while {[get_property [get_pins $endpoint] slack_min] < $timing_hold_margin && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] || [llength [branch_sinks [[$driver findITerm Y] getNet]]] > $timing_hold_sinks} {
+      break
+    }
+    if {![string match *_R $master]} {
+      if {![try_hold_swap $driver [regsub {_(L|SL)$} $master _R] $endpoint]} {
+        incr hold_undone
+        break
+      }
+      incr hold_swaps
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  # Capture clock earlier
+  set net [$capture getNet]
+  if {[$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[get_property [get_pins $endpoint] slack_min] < $timing_hold_margin && [llength [$net getITerms]] == 2
+      && [string match BUF* $master] && ![string match *_SL $master]} {
+    if {[try_hold_swap $driver [regsub {_(L|R)$} $master _SL] $endpoint]} {
+      incr hold_swaps
+    } else {
+      incr hold_undone
+    }
+  }
+}
 
 set swaps {}
 foreach inst [$block getInsts] {
@@ -192,6 +311,7 @@ puts $file [format "%-28s %10s %10.1f" "hold wns SS, scan free (ps)" "" [lindex 
 puts $file [format "%-28s %10s %10.1f" "hold wns FF, scan free (ps)" "" [lindex $shift_hold 1]]
 puts $file [format "threshold voltage swaps      %d cells, %d of them clock gate feeds" [dict size $swaps] $feed_swaps]
 puts $file [format "clock gates left as they were %d, since their registers would end over %.0f ps late" $feed_undone $timing_branch_late]
+puts $file [format "hold swaps                   %d clock buffers, %d taken back" $hold_swaps $hold_undone]
 puts $file [format "SLVT cells                   %d of %d instances" $slvt [llength [$block getInsts]]]
 close $file
 puts [exec cat $build/reports/eco_timing.txt]
