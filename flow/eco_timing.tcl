@@ -68,8 +68,10 @@ set timing_setup_margin 5.0             ;# ps at SS
 # arrives early and its enable has less of the cycle than a register's
 # input. On P31 the host payload's gate, enabled from host_tready, missed
 # by 1.2 ps after the data swaps below. A gate whose enable misses setup
-# gets the buffers that feed it alone in their RVT flavor, which delays
-# the gate and its branch together. An SLVT gate cell would move the
+# gets the buffers that feed it in their RVT flavor, which delays the gate
+# and its branch together. A feed buffer may drive other clock gates too,
+# since P37's sign-off missed by 2.2 ps at four of the payload's lane
+# gates, whose leaf buffer drives the four of them. An SLVT gate cell would move the
 # branch early instead, and on P31 that took 4.2 ps of hold from the scan
 # input behind host_tdata[47].
 #
@@ -88,7 +90,7 @@ proc register_latencies {} {
   return $found
 }
 
-# Register clock pins below a clock net, through buffers.
+# Register clock pins below a clock net, through buffers and clock gates.
 proc branch_sinks {net} {
   set pins {}
   set nets [list $net]
@@ -100,14 +102,35 @@ proc branch_sinks {net} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]]} {
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
         lappend nets [[$load findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$load findITerm GCLK] getNet]
       } else {
         lappend pins [$load getName]/[[$iterm getMTerm] getName]
       }
     }
   }
   return $pins
+}
+
+# A net with one load, or with clock gates alone as loads.
+proc gate_feed {net} {
+  if {[$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr gates
+      }
+    }
+  }
+  return [expr {$loads == 1 || $gates == $loads}]
 }
 
 set feed_swaps 0
@@ -121,7 +144,7 @@ foreach inst [$block getInsts] {
   }
   set gate_swaps {}
   set net [[$inst findITerm CLK] getNet]
-  while {[llength [$net getITerms]] == 2} {
+  while {[gate_feed $net]} {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     if {![string match BUF* $master]} {
@@ -131,6 +154,7 @@ foreach inst [$block getInsts] {
       replace_cell [$driver getName] [regsub {_(L|SL)$} $master _R]
       lappend gate_swaps [$driver getName] $master
     }
+    set top $driver
     set net [[$driver findITerm A] getNet]
   }
   if {![llength $gate_swaps]} {
@@ -139,7 +163,7 @@ foreach inst [$block getInsts] {
   set latencies [register_latencies]
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
   set latest 0.0
-  foreach pin [branch_sinks [[$inst findITerm GCLK] getNet]] {
+  foreach pin [branch_sinks [[$top findITerm Y] getNet]] {
     if {[dict exists $latencies $pin]} {
       set latest [expr {max($latest, [dict get $latencies $pin])}]
     }
