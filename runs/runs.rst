@@ -376,6 +376,66 @@ and is an estimate.
      - 0
      - not routed
      - 4,768 (placed)
+   * - P36
+     - 6a5b5e7, 06dca8a
+     - prx_slice
+     - ``make signoff`` resumed in P35's folder: finish and views again (same LEF and Liberty), whole sign-off run SIGNOFF PASS, 28 checks
+     - +6.5 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - pass
+     - 3,968
+   * - P36
+     - 6a5b5e7, 06dca8a
+     - prx_top
+     - the same run: detailed route, ECO with the stage's raised resistance, timing ECO; sign-off stopped after 22 minutes on the FF hold miss
+     - +0.6 (timing ECO, extracted)
+     - 0
+     - -8.7 (timing ECO, FF)
+     - 0
+     - 0 router markers
+     - 5,846
+   * - P37
+     - d4f271e
+     - prx_slice
+     - P36's folder copied, ``make signoff`` again: whole sign-off run SIGNOFF PASS, 28 checks
+     - +6.5 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - pass
+     - 3,968
+   * - P37
+     - d4f271e
+     - prx_top
+     - the same run: timing ECO with hold swaps, finish, GDS; whole sign-off run (FAIL, 25 passed), flat timing and the own final checks
+     - -2.2 (sign-off); -3.6 (flat)
+     - -6.3 (sign-off)
+     - +4.4 (sign-off, FF); +4.0 (flat, FF)
+     - 0
+     - pass
+     - 5,846
+   * - P38
+     - a596afe, c9d103e
+     - prx_slice
+     - P37's folder copied: whole sign-off run SIGNOFF PASS, 28 checks
+     - +6.5 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - pass
+     - 3,968
+   * - P38
+     - a596afe, c9d103e
+     - prx_top
+     - the same copy: timing ECO with shared gate feeds, finish, GDS; whole sign-off run SIGNOFF OPEN (28 passed, slew open), flat timing and the own final checks pass
+     - +4.7 (sign-off); +2.1 (flat)
+     - 0
+     - +4.4 (sign-off, FF); +3.8 (flat, FF)
+     - 0
+     - pass (318 of 1,586 windows)
+     - 5,846
 
 Records:
 
@@ -399,4 +459,5 @@ Records:
   the RTL comparison, the static drop trials, the slices' clock offset,
   the top built on the signed-off slice and its later ECO runs (P14 to
   P16, P20 to P29), the timing ECO (P31, P32), P32's top on P33's slice
-  (P34) and the clean build's top (P33, P35).
+  (P34), the clean build's top (P33, P35), and the top's route, ECO and
+  timing ECOs with hold swaps and shared gate feeds (P36 to P38).

@@ -1,4 +1,4 @@
-Slice sign-off (P7 to P33)
+Slice sign-off (P7 to P37)
 ==========================
 
 ``signoff run signoff/prx_slice.toml`` ran on the routed, filled slice of
@@ -268,3 +268,18 @@ the top's merge, and the slice's synthesis from the changed tree gave the
 same netlist, so its routed and ECO databases stood. Its finish and view
 stages ran again in that restart, before this sign-off run started, and
 their LEF is the same as P19's.
+
+The slice's sign-off at later commits (P36, P37)
+------------------------------------------------
+
+In the two later ``make signoff`` runs (``top_closure.rst``) the slice's
+finish and view stages ran again on P33's ECO database and gave the same
+LEF and Liberty byte for byte. Its whole sign-off run at commit 06dca8a
+(P36) and at commit d4f271e (P37) gives::
+
+    SIGNOFF PASS prx_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the figures of P33 (setup +6.5 ps, hold +7.3 ps, power 59.3 mW). The
+record check passes too, since every figure lies within its tolerance of
+P33's in ``runs/signoff.csv``. The top's levels check on P37 reads the
+slice's P37 run as a pass.
