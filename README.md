@@ -15,7 +15,7 @@ The design is **not signed off**, since no `make signoff` run has yet
 given SIGNOFF PASS at both levels with flat timing and the own checks.
 The slice is signed off at its level. `make signoff` from a clean clone
 built it to GDS and views (P33), and its whole sign-off run gives
-SIGNOFF PASS with 28 checks passed at the current commit (P38). The top's
+SIGNOFF PASS with 28 checks passed at commit c9d103e (P38). The top's
 best database is P38, built by `make signoff` after the RTL's lane-gate
 change on the same slice views: the top from synthesis through its
 detailed route and ECO, then its timing ECO, which was run again after
