@@ -735,6 +735,66 @@ set clock_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $bl
 repair_design -slew_margin $eco_slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells}]
 
+# WIRE SLEW
+# The repair builds its buffers on placement estimates, so a net whose
+# route runs long on the lower layers can keep a slow edge at its far
+# loads. On P38 a BUFx10 select driver (place5738) gave 23 of its 56 loads
+# 322 to 340 ps at SS, 20 um west of it, against the Liberty limit of
+# 320 ps, with 34.7 ps at its own output, and the routed SPEF already read
+# 312.7 ps there before this session's repair. A load that the SPEF reads
+# over the repair's target, on a net whose driver has under half of that
+# slew, is split off onto a buffer at the centroid of the slow loads in
+# each eco_wire_bin square.
+set eco_wire_limit 320.0                ;# ps, the cells' max_transition
+set eco_wire_bin 10.0                   ;# um
+set eco_wire_buffer BUFx6f_ASAP7_75t_R
+set wire_target [expr {$eco_wire_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set wire_groups {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {[$driver_master getName] in $clock_buffers || [string match ICG* [$driver_master getName]] || [$driver_master isBlock]} {
+    continue
+  }
+  set driver_slew [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
+  if {$driver_slew > $wire_target / 2} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] in $blackboxes} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[get_property [sta::find_pin $name] slew_max] <= $wire_target} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    set bin [expr {int($x / ($eco_wire_bin * $dbu_um))}],[expr {int($y / ($eco_wire_bin * $dbu_um))}]
+    dict lappend wire_groups [list [$net getName] $bin] [list $name $x $y]
+  }
+}
+set wire_loads 0
+set wire_buffers 0
+dict for {key loads} $wire_groups {
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach load $loads {
+    lassign $load name pin_x pin_y
+    set x [expr {$x + double($pin_x) / $dbu_um / [llength $loads]}]
+    set y [expr {$y + double($pin_y) / $dbu_um / [llength $loads]}]
+    lappend pins $name
+  }
+  insert_buffer -buffer_cell $eco_wire_buffer -net [lindex $key 0] -load_pins $pins -location [list $x $y] \
+    -buffer_name wireslew_$wire_buffers -net_name net_wireslew_$wire_buffers
+  incr wire_buffers
+  incr wire_loads [llength $pins]
+}
+puts "wire slew: $wire_loads loads over [format %.0f $wire_target] ps split off onto $wire_buffers buffers"
+
 # The top takes up every route after its repairs, which moved its worst
 # setup by 12 ps and its worst hold at FF by 6 to 12 ps against this
 # session's figures, so it repairs to margins beyond that.
@@ -767,7 +827,7 @@ if {[llength $block_clock_pins]} {
   }
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
-set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $design_cells}]
+set setup_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $design_cells - $wire_buffers}]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
@@ -791,12 +851,12 @@ if {$eco_valid_hold > 0} {
 if {[llength $block_clock_pins]} {
   unset_clock_uncertainty -setup -hold [get_pins $block_clock_pins]
 }
-set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $design_cells - $setup_cells}]
+set hold_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $design_cells - $wire_buffers - $setup_cells}]
 
 # Hold buffers on wide nets such as scan_en can slow their other loads
 # past the slew limit, so slew is repaired once more.
 repair_design -slew_margin $eco_slew_margin
-set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $setup_cells - $hold_cells}]
+set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $block_drivers] - $stage_repair_cells - $clock_cells - $wire_buffers - $setup_cells - $hold_cells}]
 set shift_hold [list [slack SS min] [slack FF min]]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -915,6 +975,7 @@ puts $file [format "block input drivers          %d (pins over %.0f ps at SS)" [
 puts $file [format "clock delay cells            %d" $clock_cells]
 puts $file [format "clock pins over %.0f ps (SS)  %d, split off onto %d buffers" $eco_clock_slew $slow_pins [dict size $slow_groups]]
 puts $file [format "slew and capacitance cells   %d" $design_cells]
+puts $file [format "wire slew buffers            %d, for %d loads over %.0f ps on the routed SPEF (SS)" $wire_buffers $wire_loads $wire_target]
 puts $file [format "setup cells                  %d" $setup_cells]
 puts $file [format "hold cells                   %d" $hold_cells]
 puts $file [format "rerouted nets                %d" [dict size $dirty]]

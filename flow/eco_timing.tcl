@@ -337,10 +337,12 @@ puts $file [format "threshold voltage swaps      %d cells, %d of them clock gate
 puts $file [format "clock gates left as they were %d, since their registers would end over %.0f ps late" $feed_undone $timing_branch_late]
 puts $file [format "hold swaps                   %d clock buffers, %d taken back" $hold_swaps $hold_undone]
 puts $file [format "SLVT cells                   %d of %d instances" $slvt [llength [$block getInsts]]]
+puts $file [format "max slew violations          %d" [sta::max_slew_violation_count]]
 close $file
 puts [exec cat $build/reports/eco_timing.txt]
 report_checks -path_delay max -scenes SS -format full_clock_expanded -digits 1 >> $build/reports/eco_timing.txt
 report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1 >> $build/reports/eco_timing.txt
+report_check_types -max_slew -violators >> $build/reports/eco_timing.txt
 
 # OUTPUT
 # The resizer's swaps take the wires of the swapped cells' nets with them
