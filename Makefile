@@ -366,12 +366,18 @@ signoff-checks:
 	  > $(BUILD)/signoff_logs/bump_sources.log 2>&1 || status=1; \
 	cmp -s $(BUILD)/signoff_logs/prx_top.sources.toml signoff/prx_top.sources.toml \
 	  || { echo "signoff/prx_top.sources.toml differs from the grid: make bump-sources"; status=1; }; \
-	for level in prx_slice prx_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_logs/$$level.log 2>&1 || status=1; \
-	  tail -n 1 $(BUILD)/signoff_logs/$$level.log; \
-	done; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-run-prx_slice signoff-run-prx_top flat-timing final-checks || status=1; \
+	exit $$status
+
+# The four checks read only the final databases and views, so they run
+# side by side.
+SIGNOFF_RUNS := signoff-run-prx_slice signoff-run-prx_top
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p $(BUILD)/signoff_logs
+	@status=0; \
+	$(SIGNOFF) run signoff/$*.toml > $(BUILD)/signoff_logs/$*.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff_logs/$*.log; \
 	exit $$status
 
 flat-timing:
