@@ -745,12 +745,23 @@ set design_cells [expr {[llength [$block getInsts]] - $start_cells - [llength $b
 # over the repair's target, on a net whose driver has under half of that
 # slew, is split off onto a buffer at the centroid of the slow loads in
 # each eco_wire_bin square.
+#
+# Only the top splits its loads. The slice meets slew at its own sign-off,
+# and on its clean build four such buffers left a register's data pin
+# beside them without an access point in the incremental route
+# (DRT-1231 at rd_bank_data[275]/D), which the top, taking up every
+# route, does not meet.
+set eco_wire_split [dict get {prx_slice 0 prx_top 1} $level]
 set eco_wire_limit 320.0                ;# ps, the cells' max_transition
 set eco_wire_bin 10.0                   ;# um
 set eco_wire_buffer BUFx6f_ASAP7_75t_R
 set wire_target [expr {$eco_wire_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set wire_nets {}
+if {$eco_wire_split} {
+  set wire_nets [$block getNets]
+}
 set wire_groups {}
-foreach net [$block getNets] {
+foreach net $wire_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
