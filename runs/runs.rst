@@ -436,6 +436,36 @@ and is an estimate.
      - 0
      - pass (318 of 1,586 windows)
      - 5,846
+   * - P39
+     - 507a6e3, e6c4c54, 60a212f
+     - prx_slice
+     - P38's folder copied (P33's slice): whole sign-off run SIGNOFF PASS, 28 checks, at both commits
+     - +6.5 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - pass
+     - 3,968
+   * - P39
+     - 507a6e3, e6c4c54, 60a212f
+     - prx_top
+     - the same copy: ECO with slow loads split off, timing ECO, finish, GDS; whole sign-off run (FAIL on the stale slew row, 28 passed), then SIGNOFF PASS with 29 checks at 60a212f; flat timing and the own final checks pass
+     - +7.5 (sign-off); +5.3 (flat)
+     - 0
+     - +4.4 (sign-off, FF); +3.6 (flat, FF)
+     - 0
+     - pass (318 of 1,586 windows)
+     - 5,847
+   * - P40
+     - 507a6e3, e03133d
+     - both
+     - ``make signoff`` from a clean clone: slice ECO stopped (DRT-1231) at 507a6e3; resumed at e03133d with P33's views, the top's global route as P35's; stopped in the top's ECO
+     - -19.0 (global route)
+     - -299.0 (global route)
+     - +10.0 (global route, FF)
+     - 0
+     - not run
+     - not measured
 
 Records:
 
@@ -459,5 +489,6 @@ Records:
   the RTL comparison, the static drop trials, the slices' clock offset,
   the top built on the signed-off slice and its later ECO runs (P14 to
   P16, P20 to P29), the timing ECO (P31, P32), P32's top on P33's slice
-  (P34), the clean build's top (P33, P35), and the top's route, ECO and
-  timing ECOs with hold swaps and shared gate feeds (P36 to P38).
+  (P34), the clean build's top (P33, P35), the top's route, ECO and
+  timing ECOs with hold swaps and shared gate feeds (P36 to P38), the
+  slow loads split off in the ECO (P39) and the clean build (P40).

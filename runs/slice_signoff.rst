@@ -1,4 +1,4 @@
-Slice sign-off (P7 to P37)
+Slice sign-off (P7 to P40)
 ==========================
 
 ``signoff run signoff/prx_slice.toml`` ran on the routed, filled slice of
@@ -269,8 +269,8 @@ same netlist, so its routed and ECO databases stood. Its finish and view
 stages ran again in that restart, before this sign-off run started, and
 their LEF is the same as P19's.
 
-The slice's sign-off at later commits (P36, P37)
-------------------------------------------------
+The slice's sign-off at later commits (P36 to P40)
+--------------------------------------------------
 
 In the two later ``make signoff`` runs (``top_closure.rst``) the slice's
 finish and view stages ran again on P33's ECO database and gave the same
@@ -283,3 +283,12 @@ with the figures of P33 (setup +6.5 ps, hold +7.3 ps, power 59.3 mW). The
 record check passes too, since every figure lies within its tolerance of
 P33's in ``runs/signoff.csv``. The top's levels check on P37 reads the
 slice's P37 run as a pass.
+
+The runs at commit c9d103e (P38), e6c4c54 and 60a212f (P39) give the
+same verdict and figures on the same database.
+
+The ECO's new split of slow loads (``top_closure.rst``, P39) found 16
+loads over 256 ps on one slice net (``net2597``) and stopped the clean
+build's slice ECO with DRT-1231, so the split is kept to the top. With
+it off, the clean build's slice ECO at commit e03133d (P40) gives LEF and
+Liberty identical to P33's.

@@ -11,28 +11,27 @@ SRAM macros, memory BIST and full scan.
 
 ![prx_slice as routed](runs/prx_slice_final.png)
 
-The design is **not signed off**, since no `make signoff` run has yet
-given SIGNOFF PASS at both levels with flat timing and the own checks.
-The slice is signed off at its level. `make signoff` from a clean clone
-built it to GDS and views (P33), and its whole sign-off run gives
-SIGNOFF PASS with 28 checks passed at commit c9d103e (P38). The top's
-best database is P38, built by `make signoff` after the RTL's lane-gate
-change on the same slice views: the top from synthesis through its
-detailed route and ECO, then its timing ECO, which was run again after
-the fixes that P36 and P37 called for. Its whole sign-off run gives
-SIGNOFF OPEN with 28 checks passed: setup (+4.7 ps), hold (+4.4 ps),
-port skew, levels and every other check pass, and electrical stays open
-on slew, 23 loads of one data net at up to 340.2 ps against 320 ps.
-Flat timing across both levels passes in every mode at SS and FF (setup +2.1 ps,
-hold +3.8 ps), and the own checks on the final databases (floorplan,
-scan chains, BIST map, four-state reset, scan shift) pass.
+The design is **not signed off**, since no single `make signoff` run has
+yet gone from a clean clone through to the end. Its best databases (P39)
+give SIGNOFF PASS at both levels, and flat timing across both levels and
+the own checks pass on them. P39 is a copy of the folder of earlier
+`make signoff` runs: the slice from the clean build of P33, the top from
+synthesis through its detailed route at commits 5ae5325 and 6a5b5e7
+(P35, P36), and
+the top's ECO, timing ECO, finish and GDS made again at commit 507a6e3,
+whose ECO splits the slow loads that the slew repair had left (P38: 23
+pins at up to 340.2 ps). No input of those stages has changed since,
+except the ECO script, whose lines that the top runs are the same and
+which gives the slice's P33 views again at the final commit (P40).
+`make signoff-checks` then ran both sign-off runs, flat timing and the
+own checks on P39 at commit 60a212f. The top's sign-off gives setup +7.5 ps,
+hold +4.4 ps at FF and no pin over the slew limit. Flat timing passes in
+every mode at SS and FF (setup +5.3 ps, hold +3.6 ps).
 
-P38 was not one `make signoff` run from start to end. It resumed in the
-folder of earlier runs, took three flow changes in between, and its
-sign-off runs, flat timing and own checks were started by hand side by
-side, as `make signoff-checks` runs them one after another. The runs
-records give each step and its figures (`runs/top_closure.rst`,
-`runs/slice_signoff.rst`).
+P40 is `make signoff` from a clean clone at the final commit's flow: its
+slice gave P33's views byte for byte, and the top's synthesis and global
+route those of P35. It was stopped in the top's ECO and has not
+finished.
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -50,39 +49,39 @@ power, which uses the macro figures that the specification gives.
 | March C- over all 36 macros | under 20,000 cycles | 2,577, all pass | bench (`bist`) |
 | Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized | P1, P19 |
 | Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,135 synthesized; 25,171 with the lane gates | P20, P21; P35 |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, built by `make signoff` from a clean clone | sign-off, P33 build, P38 run |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, built by `make signoff` from a clean clone | sign-off, P33 build, P39 run |
 | Slice setup at 833.3 ps, SS | 0 ps | +6.5 ps (estimate) | sign-off, P33 |
 | Slice hold, SS and FF, every mode | 0 ps | +7.3 ps (estimate) | sign-off, P33 |
 | Slice slew, clock-pin slew | Liberty's 320 ps, 60 ps at TT | pass | sign-off, P33 |
 | Slice port registers from the mean | 41.7 ps | pass | sign-off, P33 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; electrical open on slew | sign-off, P38 |
-| Top setup at 833.3 ps, SS | 0 ps | +4.7 ps (estimate) | sign-off, P38 |
-| Top hold at SS and FF, every mode | 0 ps | +4.4 ps at FF (estimate) | sign-off, P38 |
-| Top slew and capacitance | Liberty's limits | 23 pins over, 340.2 ps against 320 ps on one data net | sign-off, P38 |
-| Top clock-pin slew | 60 ps at TT | 48.5 ps | sign-off, P38 |
-| Top routing | no marker, no open | pass | sign-off, P38 |
-| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P38 |
-| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P38 |
-| Top port registers from the mean | 41.7 ps | 28.8 ps | sign-off, P38 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, P39 |
+| Top setup at 833.3 ps, SS | 0 ps | +7.5 ps (estimate) | sign-off, P39 |
+| Top hold at SS and FF, every mode | 0 ps | +4.4 ps at FF (estimate) | sign-off, P39 |
+| Top slew and capacitance | Liberty's limits | pass, worst slew 307.3 ps against 320 ps | sign-off, P39 |
+| Top clock-pin slew | 60 ps at TT | 48.5 ps | sign-off, P39 |
+| Top routing | no marker, no open | pass | sign-off, P39 |
+| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P39 |
+| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P39 |
+| Top port registers from the mean | 41.7 ps | 29.0 ps | sign-off, P39 |
 | Slices' clock against the top's registers, tree | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
-| Flat timing across levels, every mode | 0 ps, every net annotated | setup +2.1 ps SS, hold +3.8 ps FF (estimate), every net annotated | flat timing, P38 |
-| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | +1.3 to +7.0 ps at SS, -4.2 to +4.0 ps at FF | flat timing, P38 |
-| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P38 |
-| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P38 |
-| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P38 |
+| Flat timing across levels, every mode | 0 ps, every net annotated | setup +5.3 ps SS, hold +3.6 ps FF (estimate), every net annotated | flat timing, P39 |
+| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | +1.3 to +7.3 ps at SS, -4.2 to +4.5 ps at FF | flat timing, P39 |
+| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P39 |
+| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P39 |
+| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P39 |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
 | Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
 | Channels between slices | at most 12 um | 10.15 to 10.37 um | P12 |
 | PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | P12 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P38 |
-| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P38 |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P39 |
+| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P39 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
 | Slice static IR drop | 1% | pass (estimate) | sign-off, P33 |
 | Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P33 |
 | Slice power, workload | | 59.3 mW (estimate) | sign-off, P33 |
-| Top power with four slices, workload | | 289.4 mW (estimate) | sign-off, P38 |
+| Top power with four slices, workload | | 289.4 mW (estimate) | sign-off, P39 |
 
 ## What is closed and what is open
 
@@ -90,19 +89,15 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 design review table, both Murphi models, the RTL (frozen, with one change
 since, named with its report), the testbench with eleven runs, and the
 slice, built by `make signoff` and signed off at its level (P33, run again
-at P38). The top is built to GDS on the slice's views (P38), and its whole
-sign-off run, flat timing and the own checks on the final databases have
-run on that database. Its setup, hold, port skew, levels and flat timing
-are met there.
+at P39). The top is built to GDS on the slice's views (P39), and its whole
+sign-off run, flat timing and the own checks on the final databases
+pass on that database. No row is left in `signoff/pending`, which is
+removed.
 
-Open, with its figure in `signoff/pending`: the top's slew on 23 loads of
-one 56-pin data net (`place5738`), which the ECO's reroute of every net
-took through 4.3 kOhm to its far loads, at up to 340.2 ps against
-320 ps. The timing ECO cannot mend it, since it moves no wire. Also open
-is one `make signoff` run from a clean clone through to the end at the
-final commit. The runs record (`runs/top_closure.rst`) gives the figures
-and the next changes. The mutant survivors are listed in
-`runs/mutants.rst`.
+Open: one `make signoff` run from a clean clone through to the end at
+the final commit. The P40 run was started for that and had reached
+the top's ECO when it was stopped. The runs record (`runs/top_closure.rst`)
+gives the figures. The mutant survivors are listed in `runs/mutants.rst`.
 
 ## RTL freeze
 
@@ -159,16 +154,19 @@ checks on the final databases: floorplan, scan and SLVT targets, the BIST
 map, the four-state reset and the scan shift through all 40 chains (`make
 final-checks`). It also checks that `signoff/prx_top.sources.toml`, the
 M9 bump array that `make bump-sources` writes from the top's grid, is
-current. It takes hours, and it has not yet finished in one go from a clean
-clone. From a clean clone it built the slice to its views (P33) and
-stopped at the top's global-route gate. Started again after the RTL
-change in the same folder, it built the top to its detailed route (P35),
-then through its ECO and timing ECO (P36). P37 and P38 ran the timing ECO
-and the later stages again in copies of that folder after two fixes to
-the timing ECO, with P38's sign-off runs, flat timing and own checks
-started by hand side by side. In those copies the slice's ECO stamp was
-updated by hand to the changed ECO script, whose changed lines do not run
-at the slice, which moves no stage register (`runs/top_closure.rst`).
+current. The two sign-off runs, flat timing and the final checks run side by
+side, since each reads only the final databases. It takes about seven
+hours, and it has not yet finished in one go from a clean clone. From a
+clean clone it built the slice to its views (P33) and stopped at the
+top's global-route gate. Started again after the RTL change in the same
+folder, it built the top to its detailed route (P35), then through its
+ECO and timing ECO (P36). P37 to P39 ran the ECO or the timing ECO and
+the later stages again in copies of that folder after fixes to those two
+stages, and P39's checks ran by `make signoff-checks`. In those copies
+the slice's ECO stamp was updated by hand to the changed ECO script,
+whose changed lines do not run at the slice. The clean build P40 showed
+that the slice's ECO at the final commit gives the same views
+(`runs/top_closure.rst`).
 `make check-netlist-cases` and `make check-flat-cases` show those checks
 failing on their bad cases, and `make model` runs the protocol models.
 Outputs go to `build/`.
