@@ -37,7 +37,8 @@ The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
-Each row names the run that gave its figure (`runs/runs.rst`). Bench
+Each row names the run that gave its figure (`runs/runs.rst`), with the
+commit of P39's checks. Bench
 figures come from the self-checking testbench on RTL. Figures that rest on
 the fakeram macros' typical-only timing views are estimates, and so is
 power, which uses the macro figures that the specification gives.
@@ -49,39 +50,39 @@ power, which uses the macro figures that the specification gives.
 | March C- over all 36 macros | under 20,000 cycles | 2,577, all pass | bench (`bist`) |
 | Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized | P1, P19 |
 | Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,135 synthesized; 25,171 with the lane gates | P20, P21; P35 |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, built by `make signoff` from a clean clone | sign-off, P33 build, P39 run |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, built by `make signoff` from a clean clone | sign-off, P33 build, P39 run (60a212f) |
 | Slice setup at 833.3 ps, SS | 0 ps | +6.5 ps (estimate) | sign-off, P33 |
 | Slice hold, SS and FF, every mode | 0 ps | +7.3 ps (estimate) | sign-off, P33 |
 | Slice slew, clock-pin slew | Liberty's 320 ps, 60 ps at TT | pass | sign-off, P33 |
 | Slice port registers from the mean | 41.7 ps | pass | sign-off, P33 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, P39 |
-| Top setup at 833.3 ps, SS | 0 ps | +7.5 ps (estimate) | sign-off, P39 |
-| Top hold at SS and FF, every mode | 0 ps | +4.4 ps at FF (estimate) | sign-off, P39 |
-| Top slew and capacitance | Liberty's limits | pass, worst slew 307.3 ps against 320 ps | sign-off, P39 |
-| Top clock-pin slew | 60 ps at TT | 48.5 ps | sign-off, P39 |
-| Top routing | no marker, no open | pass | sign-off, P39 |
-| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P39 |
-| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P39 |
-| Top port registers from the mean | 41.7 ps | 29.0 ps | sign-off, P39 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, P39 (60a212f) |
+| Top setup at 833.3 ps, SS | 0 ps | +7.5 ps (estimate) | sign-off, P39 (60a212f) |
+| Top hold at SS and FF, every mode | 0 ps | +4.4 ps at FF (estimate) | sign-off, P39 (60a212f) |
+| Top slew and capacitance | Liberty's limits | pass, worst slew 307.3 ps against 320 ps | sign-off, P39 (60a212f) |
+| Top clock-pin slew | 60 ps at TT | 48.5 ps | sign-off, P39 (60a212f) |
+| Top routing | no marker, no open | pass | sign-off, P39 (60a212f) |
+| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P39 (60a212f) |
+| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P39 (60a212f) |
+| Top port registers from the mean | 41.7 ps | 29.0 ps | sign-off, P39 (60a212f) |
 | Slices' clock against the top's registers, tree | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
-| Flat timing across levels, every mode | 0 ps, every net annotated | setup +5.3 ps SS, hold +3.6 ps FF (estimate), every net annotated | flat timing, P39 |
-| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | +1.3 to +7.3 ps at SS, -4.2 to +4.5 ps at FF | flat timing, P39 |
-| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P39 |
-| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P39 |
-| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P39 |
+| Flat timing across levels, every mode | 0 ps, every net annotated | setup +5.3 ps SS, hold +3.6 ps FF (estimate), every net annotated | flat timing, P39 (60a212f) |
+| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | +1.3 to +7.3 ps at SS, -4.2 to +4.5 ps at FF | flat timing, P39 (60a212f) |
+| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P39 (60a212f) |
+| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P39 (60a212f) |
+| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P39 (60a212f) |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
 | Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
 | Channels between slices | at most 12 um | 10.15 to 10.37 um | P12 |
 | PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | P12 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P39 |
-| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P39 |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P39 (60a212f) |
+| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P39 (60a212f) |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
 | Slice static IR drop | 1% | pass (estimate) | sign-off, P33 |
 | Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P33 |
 | Slice power, workload | | 59.3 mW (estimate) | sign-off, P33 |
-| Top power with four slices, workload | | 289.4 mW (estimate) | sign-off, P39 |
+| Top power with four slices, workload | | 289.4 mW (estimate) | sign-off, P39 (60a212f) |
 
 ## What is closed and what is open
 
