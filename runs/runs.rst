@@ -459,13 +459,13 @@ and is an estimate.
    * - P40
      - 507a6e3, e03133d
      - both
-     - ``make signoff`` from a clean clone: slice ECO stopped (DRT-1231) at 507a6e3; resumed at e03133d with P33's views, the top's global route as P35's; stopped in the top's ECO
-     - -19.0 (global route)
-     - -299.0 (global route)
-     - +10.0 (global route, FF)
+     - ``make signoff`` from a clean clone: slice ECO stopped (DRT-1231) at 507a6e3; resumed at e03133d with P33's views; the top to GDS with P39's netlist and DEF byte for byte; checks stopped
+     - +7.7 (timing ECO)
+     - 0 (timing ECO)
+     - +4.4 (timing ECO, FF)
      - 0
-     - not run
-     - not measured
+     - 0 router markers
+     - 5,847 (P39's DEF)
 
 Records:
 

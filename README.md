@@ -28,10 +28,12 @@ own checks on P39 at commit 60a212f. The top's sign-off gives setup +7.5 ps,
 hold +4.4 ps at FF and no pin over the slew limit. Flat timing passes in
 every mode at SS and FF (setup +5.3 ps, hold +3.6 ps).
 
-P40 is `make signoff` from a clean clone at the final commit's flow: its
-slice gave P33's views byte for byte, and the top's synthesis and global
-route those of P35. It was stopped in the top's ECO and has not
-finished.
+P40 is `make signoff` from a clean clone at the final commit's flow,
+started again once after its slice ECO stopped (DRT-1231). It built
+both levels to GDS, with the slice's views identical to P33's and the
+top's final netlist and DEF identical to P39's, byte for byte. Its
+checks were stopped before they finished, so the sign-off verdict of
+that run is still to come.
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -96,8 +98,8 @@ pass on that database. No row is left in `signoff/pending`, which is
 removed.
 
 Open: one `make signoff` run from a clean clone through to the end at
-the final commit. The P40 run was started for that and had reached
-the top's ECO when it was stopped. The runs record (`runs/top_closure.rst`)
+the final commit. The P40 run built both levels to GDS (P39's databases)
+and was stopped in its checks. The runs record (`runs/top_closure.rst`)
 gives the figures. The mutant survivors are listed in `runs/mutants.rst`.
 
 ## RTL freeze
