@@ -459,7 +459,7 @@ and is an estimate.
    * - P40
      - 507a6e3, e03133d
      - both
-     - ``make signoff`` from a clean clone: slice ECO stopped (DRT-1231) at 507a6e3; resumed at e03133d with P33's views; the top to GDS with P39's netlist and DEF byte for byte; checks stopped
+     - ``make signoff`` from a clean clone: slice ECO stopped (DRT-1231) at 507a6e3; resumed at e03133d with P33's views; the top to GDS with P39's netlist and DEF byte for byte; slice SIGNOFF PASS (28), flat timing and final checks pass; top sign-off stopped
      - +7.7 (timing ECO)
      - 0 (timing ECO)
      - +4.4 (timing ECO, FF)

@@ -31,9 +31,10 @@ every mode at SS and FF (setup +5.3 ps, hold +3.6 ps).
 P40 is `make signoff` from a clean clone at the final commit's flow,
 started again once after its slice ECO stopped (DRT-1231). It built
 both levels to GDS, with the slice's views identical to P33's and the
-top's final netlist and DEF identical to P39's, byte for byte. Its
-checks were stopped before they finished, so the sign-off verdict of
-that run is still to come.
+top's final netlist and DEF identical to P39's, byte for byte. In its
+checks the slice gives SIGNOFF PASS and flat timing and the own checks
+pass. Its top sign-off run was stopped before it finished, so that
+run's verdict at the top is still to come.
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -99,7 +100,7 @@ removed.
 
 Open: one `make signoff` run from a clean clone through to the end at
 the final commit. The P40 run built both levels to GDS (P39's databases)
-and was stopped in its checks. The runs record (`runs/top_closure.rst`)
+and was stopped in the top's sign-off run. The runs record (`runs/top_closure.rst`)
 gives the figures. The mutant survivors are listed in `runs/mutants.rst`.
 
 ## RTL freeze
