@@ -466,6 +466,16 @@ and is an estimate.
      - 0
      - 0 router markers
      - 5,847 (P39's DEF)
+   * - P41
+     - 1ed5e7c
+     - both
+     - ``make signoff`` in P40's folder at the final commit: the slice's finish and views again (same files), every other stage current; SIGNOFF PASS at both levels (28, 29 checks), flat timing and final checks pass; the design is signed off
+     - +7.5 (top sign-off)
+     - 0
+     - +4.4 (top sign-off, FF)
+     - 0
+     - 0 router markers, drc pass
+     - 5,847
 
 Records:
 
@@ -491,4 +501,5 @@ Records:
   P16, P20 to P29), the timing ECO (P31, P32), P32's top on P33's slice
   (P34), the clean build's top (P33, P35), the top's route, ECO and
   timing ECOs with hold swaps and shared gate feeds (P36 to P38), the
-  slow loads split off in the ECO (P39) and the clean build (P40).
+  slow loads split off in the ECO (P39), the clean build (P40) and its
+  sign-off (P41).

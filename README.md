@@ -11,37 +11,23 @@ SRAM macros, memory BIST and full scan.
 
 ![prx_slice as routed](runs/prx_slice_final.png)
 
-The design is **not signed off**, since no single `make signoff` run has
-yet gone from a clean clone through to the end. Its best databases (P39)
-give SIGNOFF PASS at both levels, and flat timing across both levels and
-the own checks pass on them. P39 is a copy of the folder of earlier
-`make signoff` runs: the slice from the clean build of P33, the top from
-synthesis through its detailed route at commits 5ae5325 and 6a5b5e7
-(P35, P36), and
-the top's ECO, timing ECO, finish and GDS made again at commit 507a6e3,
-whose ECO splits the slow loads that the slew repair had left (P38: 23
-pins at up to 340.2 ps). No input of those stages has changed since,
-except the ECO script, whose lines that the top runs are the same and
-which gives the slice's P33 views again at the final commit (P40).
-`make signoff-checks` then ran both sign-off runs, flat timing and the
-own checks on P39 at commit 60a212f. The top's sign-off gives setup +7.5 ps,
-hold +4.4 ps at FF and no pin over the slew limit. Flat timing passes in
-every mode at SS and FF (setup +5.3 ps, hold +3.6 ps).
-
-P40 is `make signoff` from a clean clone at the final commit's flow,
-started again once after its slice ECO stopped (DRT-1231). It built
-both levels to GDS, with the slice's views identical to P33's and the
-top's final netlist and DEF identical to P39's, byte for byte. In its
-checks the slice gives SIGNOFF PASS and flat timing and the own checks
-pass. Its top sign-off run was stopped before it finished, so that
-run's verdict at the top is still to come.
+The design is **signed off**. P41 is `make signoff` from a clean clone
+at commit 1ed5e7c: both levels give SIGNOFF PASS, and flat timing across
+both levels and the own checks pass. Its build folder is that of the
+clean build P40, and the run was started three times in it: at commit
+507a6e3, where the slice's ECO stopped (DRT-1231), at e03133d, which
+built both levels to GDS and whose top sign-off run was stopped, and at
+1ed5e7c, which ran the slice's finish and views again (same netlist,
+DEF, LEF and Liberty) and then the checks. The top's final netlist and
+DEF are identical, byte for byte, to those of P39, the best database
+before it, which was built in copies of earlier folders.
 
 The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
 Each row names the run that gave its figure (`runs/runs.rst`), with the
-commit of P39's checks. Bench
+commit of its checks. Bench
 figures come from the self-checking testbench on RTL. Figures that rest on
 the fakeram macros' typical-only timing views are estimates, and so is
 power, which uses the macro figures that the specification gives.
@@ -53,55 +39,54 @@ power, which uses the macro figures that the specification gives.
 | March C- over all 36 macros | under 20,000 cycles | 2,577, all pass | bench (`bist`) |
 | Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized | P1, P19 |
 | Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,135 synthesized; 25,171 with the lane gates | P20, P21; P35 |
-| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, built by `make signoff` from a clean clone | sign-off, P33 build, P39 run (60a212f) |
-| Slice setup at 833.3 ps, SS | 0 ps | +6.5 ps (estimate) | sign-off, P33 |
-| Slice hold, SS and FF, every mode | 0 ps | +7.3 ps (estimate) | sign-off, P33 |
-| Slice slew, clock-pin slew | Liberty's 320 ps, 60 ps at TT | pass | sign-off, P33 |
-| Slice port registers from the mean | 41.7 ps | pass | sign-off, P33 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, P39 (60a212f) |
-| Top setup at 833.3 ps, SS | 0 ps | +7.5 ps (estimate) | sign-off, P39 (60a212f) |
-| Top hold at SS and FF, every mode | 0 ps | +4.4 ps at FF (estimate) | sign-off, P39 (60a212f) |
-| Top slew and capacitance | Liberty's limits | pass, worst slew 307.3 ps against 320 ps | sign-off, P39 (60a212f) |
-| Top clock-pin slew | 60 ps at TT | 48.5 ps | sign-off, P39 (60a212f) |
-| Top routing | no marker, no open | pass | sign-off, P39 (60a212f) |
-| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P39 (60a212f) |
-| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P39 (60a212f) |
-| Top port registers from the mean | 41.7 ps | 29.0 ps | sign-off, P39 (60a212f) |
+| Slice sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, P41 (1ed5e7c) |
+| Slice setup at 833.3 ps, SS | 0 ps | +6.5 ps (estimate) | sign-off, P41 (1ed5e7c) |
+| Slice hold, SS and FF, every mode | 0 ps | +7.3 ps at FF (estimate) | sign-off, P41 (1ed5e7c) |
+| Slice slew, clock-pin slew | Liberty's 320 ps, 60 ps at TT | 268.8 ps, 46.1 ps | sign-off, P41 (1ed5e7c) |
+| Slice port registers from the mean | 41.7 ps | 22.7 ps | sign-off, P41 (1ed5e7c) |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, P41 (1ed5e7c) |
+| Top setup at 833.3 ps, SS | 0 ps | +7.5 ps (estimate) | sign-off, P41 (1ed5e7c) |
+| Top hold at SS and FF, every mode | 0 ps | +4.4 ps at FF (estimate) | sign-off, P41 (1ed5e7c) |
+| Top slew and capacitance | Liberty's limits | pass, worst slew 307.3 ps against 320 ps | sign-off, P41 (1ed5e7c) |
+| Top clock-pin slew | 60 ps at TT | 48.5 ps | sign-off, P41 (1ed5e7c) |
+| Top routing | no marker, no open | pass | sign-off, P41 (1ed5e7c) |
+| Top RTL comparison, structure, equivalence | pass | pass | sign-off, P41 (1ed5e7c) |
+| Top static IR drop | 2% (of 3%, shared with the slice) | VDD 1.69%, VSS 1.82% (estimate) | sign-off, P41 (1ed5e7c) |
+| Top port registers from the mean | 41.7 ps | 29.0 ps | sign-off, P41 (1ed5e7c) |
 | Slices' clock against the top's registers, tree | within 30 ps (integration rule) | within 10 ps SS, 16 ps FF (placement estimate) | P12 tree |
-| Flat timing across levels, every mode | 0 ps, every net annotated | setup +5.3 ps SS, hold +3.6 ps FF (estimate), every net annotated | flat timing, P39 (60a212f) |
-| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | +1.3 to +7.3 ps at SS, -4.2 to +4.5 ps at FF | flat timing, P39 (60a212f) |
-| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P39 (60a212f) |
-| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P39 (60a212f) |
-| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P39 (60a212f) |
+| Flat timing across levels, every mode | 0 ps, every net annotated | setup +5.3 ps SS, hold +3.6 ps FF (estimate), every net annotated | flat timing, P41 (1ed5e7c) |
+| Slices' clock against the top's registers, flat | within 30 ps (integration rule) | +1.3 to +7.3 ps at SS, -4.2 to +4.5 ps at FF | flat timing, P41 (1ed5e7c) |
+| Top LVS, DRC | clean | pass (drc on 318 of 1,586 windows) | sign-off, P41 (1ed5e7c) |
+| Scan shift, four-state reset, final netlists | all 40 chains, no unknown control output | pass (705-706 and 974-975 flops) | netlist simulation, P41 (1ed5e7c) |
+| SLVT share | at most 35% | 0.4% slice, 0.4% top (final databases) | own check, P41 (1ed5e7c) |
 | Slice utilization at start | 53% | 52.99% | P1 |
 | Slice aspect | at most 1.3:1 | 1.005 (132.2 x 131.5 um) | P1 |
 | Top aspect | at most 3:1 | 2.36 (602.2 x 255.7 um) | P12 |
 | Channels between slices | at most 12 um | 10.15 to 10.37 um | P12 |
 | PLL keep-out | no cells, rows or M1-M7 routing | clean (own check) | P12 |
-| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P39 (60a212f) |
-| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P39 (60a212f) |
+| Scan chains | 8 a level, at most 1,000 flops | slice 705-706, top 974-975 | own check and netlist simulation, P41 (1ed5e7c) |
+| BIST map | every macro on a controller | 36 of 36 | `scripts/bist_map.tcl`, P41 (1ed5e7c) |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off, landing checks |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off, landing checks |
-| Slice static IR drop | 1% | pass (estimate) | sign-off, P33 |
-| Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P33 |
-| Slice power, workload | | 59.3 mW (estimate) | sign-off, P33 |
-| Top power with four slices, workload | | 289.4 mW (estimate) | sign-off, P39 (60a212f) |
+| Slice static IR drop | 1% | VDD 0.57%, VSS 0.86% (estimate) | sign-off, P41 (1ed5e7c) |
+| Slice DRC, LVS, routing | clean | pass (drc on 40 of 196 windows) | sign-off, P41 (1ed5e7c) |
+| Slice power, workload | | 59.3 mW (estimate) | sign-off, P41 (1ed5e7c) |
+| Top power with four slices, workload | | 289.4 mW (estimate) | sign-off, P41 (1ed5e7c) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 design review table, both Murphi models, the RTL (frozen, with one change
-since, named with its report), the testbench with eleven runs, and the
-slice, built by `make signoff` and signed off at its level (P33, run again
-at P39). The top is built to GDS on the slice's views (P39), and its whole
-sign-off run, flat timing and the own checks on the final databases
-pass on that database. No row is left in `signoff/pending`, which is
-removed.
+since, named with its report), the testbench with eleven runs, and both
+levels, built to GDS by `make signoff` from a clean clone and signed off
+with flat timing and the own checks (P41). No row is left in
+`signoff/pending`, which is removed.
 
-Open: one `make signoff` run from a clean clone through to the end at
-the final commit. The P40 run built both levels to GDS (P39's databases)
-and was stopped in the top's sign-off run. The runs record (`runs/top_closure.rst`)
-gives the figures. The mutant survivors are listed in `runs/mutants.rst`.
+Open: the mutant survivors listed in `runs/mutants.rst`. The ECO's split
+of slow loads reads the route from before the ECO, so a net that the ECO
+itself makes is only counted by the timing ECO, not split. The top's
+slowest pin (307.3 ps against 320 ps) lies on such a net
+(`runs/top_closure.rst`).
 
 ## RTL freeze
 
@@ -159,18 +144,13 @@ map, the four-state reset and the scan shift through all 40 chains (`make
 final-checks`). It also checks that `signoff/prx_top.sources.toml`, the
 M9 bump array that `make bump-sources` writes from the top's grid, is
 current. The two sign-off runs, flat timing and the final checks run side by
-side, since each reads only the final databases. It takes about seven
-hours, and it has not yet finished in one go from a clean clone. From a
-clean clone it built the slice to its views (P33) and stopped at the
-top's global-route gate. Started again after the RTL change in the same
-folder, it built the top to its detailed route (P35), then through its
-ECO and timing ECO (P36). P37 to P39 ran the ECO or the timing ECO and
-the later stages again in copies of that folder after fixes to those two
-stages, and P39's checks ran by `make signoff-checks`. In those copies
-the slice's ECO stamp was updated by hand to the changed ECO script,
-whose changed lines do not run at the slice. The clean build P40 showed
-that the slice's ECO at the final commit gives the same views
-(`runs/top_closure.rst`).
+side, since each reads only the final databases. A whole run takes about six
+hours (the slice about 1.6 hours, the top about 3 hours, the checks about
+1.5 hours). P41 ran it in the folder of the clean build P40, in which it
+had been started twice before (`runs/top_closure.rst`). Earlier runs
+P37 to P39 ran the ECO or the timing ECO and the later stages in copies
+of an older folder, with the slice's ECO stamp updated by hand, and P40
+and P41 give the same databases from a clean clone.
 `make check-netlist-cases` and `make check-flat-cases` show those checks
 failing on their bad cases, and `make model` runs the protocol models.
 Outputs go to `build/`.
