@@ -17,16 +17,16 @@ prx_slice,wire_length_um,181929
 prx_top,bench_bist_cycles,2577
 prx_top,bench_sector_cycles,129
 prx_top,bench_single_sector_cycles,129
-prx_top,cell_area_um2,5872.1
+prx_top,cell_area_um2,5847.29
 prx_top,core_area_um2,152130
 prx_top,die_area_um2,153979
 prx_top,excepted_endpoints,12
 prx_top,exceptions,11
-prx_top,hold_slack_ns,0.005488
+prx_top,hold_slack_ns,0.004422
 prx_top,max_delays_ns,0.8333
 prx_top,period_ns,0.8333
-prx_top,power_mw,289.111
-prx_top,setup_slack_ns,0.005118
-prx_top,synth_cells,25135
-prx_top,timed_endpoints,60582
-prx_top,wire_length_um,477137
+prx_top,power_mw,289.371
+prx_top,setup_slack_ns,0.007521
+prx_top,synth_cells,25171
+prx_top,timed_endpoints,60610
+prx_top,wire_length_um,476817
