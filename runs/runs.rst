@@ -476,6 +476,16 @@ and is an estimate.
      - 0
      - 0 router markers, drc pass
      - 5,847
+   * - P42
+     - 1ed5e7c
+     - both
+     - one uninterrupted ``make signoff`` from a clean clone in an empty folder, 5.6 hours: both levels to GDS with P41's netlists, DEFs and views byte for byte; SIGNOFF PASS at both levels (28, 29 checks), flat timing and final checks pass
+     - +7.5 (top sign-off)
+     - 0
+     - +4.4 (top sign-off, FF)
+     - 0
+     - 0 router markers, drc pass
+     - 5,847
 
 Records:
 
@@ -501,5 +511,5 @@ Records:
   P16, P20 to P29), the timing ECO (P31, P32), P32's top on P33's slice
   (P34), the clean build's top (P33, P35), the top's route, ECO and
   timing ECOs with hold swaps and shared gate feeds (P36 to P38), the
-  slow loads split off in the ECO (P39), the clean build (P40) and its
-  sign-off (P41).
+  slow loads split off in the ECO (P39), the clean build (P40), its
+  sign-off (P41) and the uninterrupted clean run (P42).

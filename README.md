@@ -11,16 +11,15 @@ SRAM macros, memory BIST and full scan.
 
 ![prx_slice as routed](runs/prx_slice_final.png)
 
-The design is **signed off**. P41 is `make signoff` from a clean clone
-at commit 1ed5e7c: both levels give SIGNOFF PASS, and flat timing across
-both levels and the own checks pass. Its build folder is that of the
-clean build P40, and the run was started three times in it: at commit
-507a6e3, where the slice's ECO stopped (DRT-1231), at e03133d, which
-built both levels to GDS and whose top sign-off run was stopped, and at
-1ed5e7c, which ran the slice's finish and views again (same netlist,
-DEF, LEF and Liberty) and then the checks. The top's final netlist and
-DEF are identical, byte for byte, to those of P39, the best database
-before it, which was built in copies of earlier folders.
+The design is **signed off**. P42 is one uninterrupted `make signoff`
+from a clean clone at commit 1ed5e7c, in an empty build folder. It built
+both levels to GDS in 4.3 hours and ran the checks in 1.3 hours: both
+levels give SIGNOFF PASS, and flat timing across both levels and the own
+checks pass. Its final netlists, DEFs and slice views are identical,
+byte for byte, to those of P41 and P39, and every sign-off figure is the
+same as P41's except the RTL simulation's run time. P41 was the first
+`make signoff` to reach SIGNOFF PASS, in the folder of the clean build
+P40, where it had been started three times (`runs/top_closure.rst`).
 
 The RTL is frozen (see "RTL freeze" below).
 
@@ -79,7 +78,7 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 design review table, both Murphi models, the RTL (frozen, with one change
 since, named with its report), the testbench with eleven runs, and both
 levels, built to GDS by `make signoff` from a clean clone and signed off
-with flat timing and the own checks (P41). No row is left in
+with flat timing and the own checks (P41, and P42 in one go). No row is left in
 `signoff/pending`, which is removed.
 
 Open: the mutant survivors listed in `runs/mutants.rst`. The ECO's split
@@ -144,13 +143,9 @@ map, the four-state reset and the scan shift through all 40 chains (`make
 final-checks`). It also checks that `signoff/prx_top.sources.toml`, the
 M9 bump array that `make bump-sources` writes from the top's grid, is
 current. The two sign-off runs, flat timing and the final checks run side by
-side, since each reads only the final databases. A whole run takes about six
-hours (the slice about 1.6 hours, the top about 3 hours, the checks about
-1.5 hours). P41 ran it in the folder of the clean build P40, in which it
-had been started twice before (`runs/top_closure.rst`). Earlier runs
-P37 to P39 ran the ECO or the timing ECO and the later stages in copies
-of an older folder, with the slice's ECO stamp updated by hand, and P40
-and P41 give the same databases from a clean clone.
+side, since each reads only the final databases. A whole run takes about
+six hours (P42: the slice 1.6 hours, the top 2.7 hours, the checks 1.3
+hours).
 `make check-netlist-cases` and `make check-flat-cases` show those checks
 failing on their bad cases, and `make model` runs the protocol models.
 Outputs go to `build/`.
