@@ -25,8 +25,8 @@ of the plan added rows S1 to S4.
        slot is free, and a slot is released once its last read has passed
        the macro.
      - ``single600``: single-sector reads of sectors 1 to 3 at a fixed
-       600-cycle decoder latency, figure ``single_sector_cycles`` at most
-       129
+       decoder latency setting of 600 cycles, figure
+       ``single_sector_cycles`` at most 129
    * - R2
      - With "reads win", a realigner that resumes after a merge stall lands
        on the banks that the ingress has just moved to, the ingress FIFO
@@ -262,8 +262,12 @@ its findings, on the change and on the plan as it then stood.
    * - C4
      - The decoder latency for which the rate holds was not stated.
      - minor
-     - The plan derives a bound of 776 cycles for a fixed latency.
-     - ``single600``, and a copy at 760 cycles
+     - The plan gives 776 cycles as the fixed latency at which the average
+       slot hold reaches seven slots. Near it the rate depends on the order
+       of the sectors, and 739 cycles is the longest latency at which every
+       random sequence measured 129.00 (400 of 400). At 762 cycles some
+       measure up to 129.93.
+     - ``single600``, and its copies at fixed latencies (bench run L1)
    * - C5
      - A reused merge slot's tag and status, written with the new sector's
        first beat, would change ``host_tid`` of the old burst mid-way.

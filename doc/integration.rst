@@ -20,7 +20,8 @@ Clock
   insertion delay at ``clk``, which the block's timing views give.
 * There are no asynchronous clock domains. ``rst_n`` must be asserted
   across any change of ``test_mode``, because the clock mux switches between
-  unrelated clocks.
+  unrelated clocks. The clock that ``test_mode`` does not select may keep
+  running.
 
 Reset
 -----

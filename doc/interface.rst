@@ -95,9 +95,10 @@ Request stream
 --------------
 
 ``req_data[95:94]`` gives the packet kind. Packets take effect one at a
-time in the order in which they are taken from the port. The port buffers
-two packets, so it takes up to two packets behind one that waits before
-``req_ready`` falls, and those take effect only after it.
+time in the order in which they are taken from the port. The port holds
+two packets, the one that takes effect and one behind it, so it takes at
+most one packet behind one that waits before ``req_ready`` falls, and that
+packet takes effect only after it.
 
 ====  ==============  =========================================================
 kind  packet          fields
@@ -140,8 +141,8 @@ Sixteen namespaces each hold four format bits. All are 0 after reset.
 bit    name               meaning when 1
 =====  =================  ====================================================
 0      ``pi``             sectors carry protection information to check
-1      ``guard``          check the guard tag (needs ``pi``)
-2      ``reference``      check the reference tag (needs ``pi``)
+1      ``guard``          check the guard tag (only with ``pi``)
+2      ``reference``      check the reference tag (only with ``pi``)
 3      ``escape``         skip both checks where the application tag is 0xFFFF
 =====  =================  ====================================================
 
@@ -155,7 +156,7 @@ BIST start and readback
   every earlier record has been sent. All five controllers then run March
   C- on all 36 macros at once, and packets behind the start take effect
   only after every controller is done. BIST overwrites every macro, and
-  leaves no request state behind.
+  leaves no request state behind. The formats are kept.
 * A readback is answered by one readback record with the register's value.
 
 =========  ==================  ===============================================
@@ -174,7 +175,10 @@ register   name                value in the record's ``tdata``
 =========  ==================  ===============================================
 
 BIST status reads 0 until the first BIST run after reset ends. The
-dropped-codeword counters are cleared only by reset.
+dropped-codeword counters are cleared only by reset. A dropped codeword is
+counted from its header beat, and a readback of register 2 counts every
+codeword whose header was taken at least 3 cycles before the readback
+packet is taken.
 
 Host port
 ---------
@@ -204,9 +208,10 @@ The host port carries three kinds of burst, told apart by
   ``host_tdata[95:0]``.
 * A readback record is one beat with ``host_tlast`` = 1, ``host_tkeep`` all
   ones and ``host_tid`` the packet's tag.
-* Status bits are 0 for records. The seed and framing bits are reported
-  for every sector. The guard and reference bits are set only where the
-  sector's format asks for the check. Data is sent whatever the status.
+* Status bits are 0 for records. Bits that no field names are 0.
+* The seed and framing bits are reported for every sector. The guard and
+  reference bits are set only where the sector's format asks for the
+  check. Data is sent whatever the status.
 
 Order on the host port:
 
@@ -214,7 +219,8 @@ Order on the host port:
 * Reads of one slice leave in acceptance order. Between slices the order
   is free: sectors leave in the order in which they finished assembly.
 * A record is sent between bursts. Its order against sectors of earlier
-  reads is free, and records leave in acceptance order.
+  reads is free, it leaves before every sector of a later read, and
+  records leave in acceptance order.
 
 Command port
 ------------
@@ -250,7 +256,9 @@ Decoder ports
 A codeword is exactly 144 beats with ``dec<k>_last`` on beat 143. Beat 0
 is the header, beats 1 to 129 the payload and beats 130 to 143 parity.
 Codewords on one port do not interleave. The decoders return every
-commanded codeword exactly once, in any order. The header's bits ``[31:0]`` hold
+commanded codeword exactly once, in any order. A codeword may return from
+the cycle after its command is taken. ``dec<k>_ready`` is high in every
+cycle out of reset, BIST runs included. The header's bits ``[31:0]`` hold
 the seed, which must equal ``page ^ (32'h01010101 * codeword)`` for the
 page and codeword of the command. The other header bits are ignored.
 

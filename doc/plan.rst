@@ -82,6 +82,11 @@ its descriptor until its last beat has left the slice, and binds each of its
 two or three codeword positions to a slot. We planned 16 entries, and 8 to
 32 meet the rate, because a slice needs at most three sectors in assembly
 to cover a decoder latency of 600 cycles at one sector every 516 cycles.
+Decoder latency counts from the command's transfer to the header beat of
+its codeword. The bench's sequencer model is given a latency setting, and
+takes a header two cycles after it when its port is free, so ``single600``
+(setting 600) returns most headers 602 cycles after their commands and
+none earlier.
 
 Slot count against the rate: a single-sector read of sector 1 to 3 needs
 three slots, and a slice must finish one such sector every 516 cycles, so
@@ -115,10 +120,15 @@ other slices too. ``single600`` then measured 129.00.
 
 The rate depends on the decoder latency. With the early start, a fixed
 latency ``L`` holds the three slots for about 3,083 + 3 (L - 600)
-slot-cycles, which stays within 3,612 up to L = 776. A copy of the
-``single600`` run with the latency raised to 760 cycles also measured
-129.00. A spread in latency costs slot-cycles as well, and the workload run
-uses a latency drawn from 200 to 600 cycles.
+slot-cycles on average, which reaches the 3,612 of seven slots at
+L = 776. Near that point the rate depends on the order of the sectors,
+because sectors 1, 2 and 3 hold their slots for different times. Copies of
+``single600`` measured over 480 sectors gave 129.00 cycles a sector on
+each of 400 random sequences at 739 cycles (setting 737), the longest
+latency at which every sequence in these runs did so. At 762 cycles
+(setting 760), 126 of 200 sequences measured above 129.00, up to 129.93
+(bench run L1). A spread in latency costs slot-cycles as well, and the
+workload run uses settings drawn from 200 to 600 cycles.
 
 Realigner pipeline
 ~~~~~~~~~~~~~~~~~~

@@ -34,4 +34,6 @@ the third codeword's header (review row C1).
      - 129.00
 
 A copy of ``single600`` with the latency raised to 760 cycles also measured
-129.00. The cycle model of the tracker was updated for the new rule.
+129.00. That holds only for the one sequence that was run: run L1
+(``bench_runs.rst``) found sequences that measure up to 129.93 at that
+setting. The cycle model of the tracker was updated for the new rule.

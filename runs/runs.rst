@@ -492,6 +492,8 @@ Records:
 * ``trial_synthesis.rst``: cell counts and the choice of 32 tracker entries.
 * ``early_start.rst``: the rate miss of the single-sector run and the early
   start of a sector.
+* ``bench_runs.rst``: the rate at long decoder latencies (L1), and the drop
+  counter and earliest return at the ports (L2).
 * ``top_scan_chains.rst``: the top's chains over 1,000 flops (P2) and the
   removal of the sector-bus repeaters (P3).
 * ``placement.rst``: the placed slice and top (P1, P3).

@@ -34,7 +34,7 @@ power, which uses the macro figures that the specification gives.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, four slices busy | 129.0 cycles a sector | 129.00 | bench (`workload`) |
-| Single-sector reads, 600-cycle latency | 129.0 cycles a sector | 129.00 | bench (`single600`) |
+| Single-sector reads, fixed decoder latency of 602 cycles (setting 600) | 129.0 cycles a sector | 129.00 | bench (`single600`) |
 | March C- over all 36 macros | under 20,000 cycles | 2,577, all pass | bench (`bist`) |
 | Slice cells | estimate 24,000, ceiling 72,000 | 17,656 synthesized | P1, P19 |
 | Top cells (own logic) | estimate 14,000, ceiling 42,000 | 25,135 synthesized; 25,171 with the lane gates | P20, P21; P35 |
